@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+
+# twice the estimate of 36,000 cells
+cells = 72000
+
+# 1.0% of the 3% rail budget stays inside the tile
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.010, 0.022]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
