@@ -1,0 +1,151 @@
+=======================
+Whelk-DBP design review
+=======================
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. The fixed plan was then reviewed once more, which gave R9 to R12.
+Every finding was accepted and fixed in the plan, and no requirement was
+eased. The last column names the testbench run or the flow run that shows the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one delay setting per edge, the sample forwarded across the seam
+       came from the wrong vector. Position 2 took x[n][15] where x[n-1][15]
+       is needed, and position 13 took x[n][0] where x[n+1][0] is needed, on
+       every vector. With h3 = 16 and only x[n][15].I = 100, position 2 gave
+       50 on vector n and 0 on vector n+1, the reverse of the model.
+     - high
+     - The delay is set per received value. A 3-bit strap on each edge marks
+       the seam at the edge or beyond the neighbour, with the extra registers
+       of the seam delay table. Tile 1 west and tile 6 west are tied as
+       beyond.
+     - ``impulse`` run, an impulse at every position on both polarizations in
+       I and in Q, checked against the model
+   * - R2
+     - The lower row is mirrored, so tile 4's west edge faces tile 5. With
+       position 8 in its west lane, that lane computed h1 (x11 + x9) in place
+       of h1 (x7 + x9). With h1 = 16 and only x11.I = 64, position 8 gave 32
+       where 0 is right.
+     - high
+     - Lower-row tiles take the higher of their two positions in the west
+       lane, as the lane table states.
+     - ``impulse`` run, which fails on every lower-row position when the
+       lanes are swapped
+   * - R3
+     - A sample forwarded combinationally through a middle tile had 111 ps
+       for launch, port buffer, channel, OCV and clock offset (25% feed-
+       through plus 60% receive of 740.7 ps). A DFFHQNx2 LVT clock-to-Q with
+       a BUFx4 port buffer and 5% derate takes about 121 ps, so the path
+       failed before any skew, and by about 35 ps across the spine.
+     - high
+     - No feed-through. Every tile-to-tile value is one registered hop, with
+       20% of the period for the launch and 30% from pin to receive register,
+       which leaves half the period for the crossing, OCV and clock offset.
+     - Placed and routed timing of the tile at the locked period, and flat
+       timing across the hierarchy at both corners, listing the worst slack
+       of the neighbour and seam links
+   * - R4
+     - At one position per tile the sample at t-3 passed two tiles
+       combinationally (25% + 25% + 60% = 110% of the period), and the power
+       at t-2 had no path at all.
+     - medium
+     - One registered hop per cycle at either size. The filter lag becomes
+       four and the smoothing lag three, 23 of the 24 cycles.
+     - One-position synthesis and bench, recorded in runs/ with the bench
+       passing and the latency figure
+   * - R5
+     - The enable held every datapath register of the top, the input register
+       and the buffer write included. With the buffer empty, a vector that
+       arrived while en_q was low was never captured, so the buffer stayed
+       empty and the block stalled for good. At the output, out_valid held
+       through a stall made the next engine take one vector twice, about once
+       in 62 cycles at 21.25 GS/s.
+     - high
+     - The input register, the buffer write and the write pointer run every
+       cycle on in_valid, and en_q starts at the feeder register. The output
+       register loads only valid results, and out_valid is high for one cycle
+       per vector.
+     - ``subcarrier_rate``, ``random_gaps`` and ``empty_edge`` runs, each
+       checked vector by vector with no lost or repeated vector
+   * - R6
+     - A core reset alone during a register read. The configuration side's
+       synchronizer had already seen the acknowledge, so it took the cleared
+       read data, raised cfg_ack and dropped it while cfg_req was still high,
+       and the core served the read a second time after the reset.
+     - medium
+     - The configuration side follows a synchronized core-ready flag and
+       takes no acknowledge until it has seen the acknowledge low after the
+       reset. An access in flight is served once the core is ready.
+       The interface specification states each outcome.
+     - ``reset_offsets`` run, a core reset at every cycle offset across a
+       read and across a write, checking the handshake, one cfg_ack per
+       request and the read data
+   * - R7
+     - All 16 scan chains were on clk, so the roughly 75 cfg_clk registers
+       could join no chain and full scan was missed.
+     - medium
+     - 17 chains, with chain 16 holding the cfg_clk registers. scan_in and
+       scan_out are 17 bits.
+     - Scan shift simulation through all 17 chains on the final netlists
+   * - R8
+     - The 120 ps skew was not shared between the levels. A tile with 80 ps
+       inside (about 84 ps was seen with 72 gated branches) and a top whose
+       tile clock pins land 45 ps apart each pass their own check but give
+       about 125 ps flat, and the neighbour budgets reserved nothing for the
+       clock offset between tiles.
+     - medium
+     - 70 ps inside a tile and 50 ps at the top, with the mean arrivals of
+       exchanging tiles within 30 ps, counted in the neighbour budgets.
+     - Flat skew script on the routed hierarchy, reporting the skew inside
+       each tile, the spread of the tile clock pins and the neighbour offsets
+   * - R9
+     - A core reset asserted while a PROFILE_WRITE drives the store. The
+       asynchronously cleared synchronizer output reached the synchronous
+       logic at an arbitrary time in the cycle, so the store's enables could
+       change while address and data were still settling, and another stored
+       profile could be overwritten.
+     - high
+     - Two plain flops follow each reset synchronizer, and only the last one
+       resets the other registers of the domain, so its assertion is
+       synchronous too.
+     - ``reset_offsets`` run, which reads back every stored profile after
+       each reset, and the clock-domain crossing check of sign-off
+   * - R10
+     - A core reset alone while the acknowledge of a served read was still in
+       the configuration side's synchronizer. The reset had cleared the
+       read-data register, so the read returned zeros.
+     - medium
+     - The core's read-data register has no reset, and core_ready stays low
+       for 64 clk cycles after the core reset ends, more than four cfg_clk
+       periods.
+     - ``reset_offsets`` run
+   * - R11
+     - After a core reset alone the active profile was undefined. The host
+       could not tell whether the old taps or cleared ones were applied to
+       the vectors that followed.
+     - medium
+     - A core reset clears profile_q and the pending register, so results are
+       zero, and clears STATUS.profile_valid. The host selects a profile
+       again.
+     - ``core_reset`` run, checking profile_valid, the active profile and
+       zero results before the new select, and the model's results after it
+   * - R12
+     - The strap for the forwarded sample crossing toward position 15 was on
+       tile 6's east edge, which faces tile 5 and sees no seam. Tile 6's west
+       neighbour is tile 7, whose forwarded sample is position 0 of the next
+       vector, so position 13 took x[n][0] where x[n+1][0] is needed.
+     - high
+     - Tile 6 west is tied to code 4 (beyond the neighbour, toward position
+       15), and tile 6 east to 0.
+     - ``impulse`` run

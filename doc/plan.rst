@@ -1,0 +1,697 @@
+==========================
+Whelk-DBP step engine plan
+==========================
+
+Design
+======
+
+Whelk-DBP is one step engine of the digital backpropagation chain in a 400G
+coherent receiver. Each carrier is split into four subcarriers of about 17 GBd
+at 1.25 samples per symbol, and each subcarrier passes a chain of six engines.
+One engine applies one fiber step to a stream of vectors. It runs a short
+complex dispersion filter, then a first-order nonlinear phase rotation driven
+by the smoothed power of both polarizations, with a requantization to 8 bits
+after each half-step. The method is the one of "ASIC Implementation of Digital
+Backpropagation with Deep-Learned Chromatic Dispersion Filters" (sections
+"Time-Domain Implementation and Truncation" and "Hardware Model and Circuit
+Implementation").
+
+The block is built on ASAP7 for 1.35 GHz (period 0.7407 ns) at the SS corner
+(0.63 V, 100 C). It is hardened in two levels. ``dbp_tile`` is a logic-only
+partition placed eight times, and ``dbp_top`` holds the eight tiles, ten SRAM
+macros and the top's own logic. The estimate is 36,000 cells per tile and
+22,000 cells of the top's own, about 310,000 placed cells in all.
+
+The number of sample positions per tile is the package constant
+``POSITIONS_PER_TILE``. It is planned as 2 and accepted as 1. Every width in
+this document is given at 2, and the sections below state what changes at 1.
+
+Data flow
+=========
+
+A vector holds 16 sample positions on each of the polarizations X and Y. A
+sample is an 8-bit signed I and an 8-bit signed Q, so a vector is 512 bits.
+Vectors arrive on ``in_data`` with ``in_valid``, pass the west-edge input
+register and are written into the elastic buffer. The buffer is eight two-port
+128x64 macros (``fakeregfile_128x64``) side by side, 128 vectors deep. Macro r
+holds positions 2r and 2r+1 of both polarizations, which are the samples of
+tile r, so each buffer slice feeds one tile. The input register, the buffer
+write and the write pointer run every cycle on ``in_valid``.
+
+The feeder reads one vector whenever the buffer holds one. The enable register
+``en_q`` at the spine center is high in the cycle after a read. With ``en_q``
+high the feeder register, every datapath register of all eight tiles (through
+the tile clock gates), the valid pipeline and the load of ``profile_q``
+advance. When the buffer is empty, ``en_q`` is low and all of them hold, so a
+stall delays results and never changes them. A vector's valid bit travels with
+it, and the output register loads only valid results, so ``out_valid`` is high
+for exactly one cycle for each delivered vector.
+
+Each tile takes positions 2t and 2t+1 on both polarizations in four lanes
+(two positions by two polarizations). Each lane runs the dispersion filter.
+Each position then forms the power of both polarizations, smooths it across
+positions, scales it by the weight and rotates the sample. The tile result
+registers feed the output register at the east edge.
+
+The block delivers one vector per enabled cycle. At 1.35 GHz this is 16
+samples per polarization per cycle, or 21.6 GS/s against the subcarrier's
+21.25 GS/s. At the subcarrier's rate the buffer therefore runs dry about once
+in 62 cycles.
+
+Arithmetic
+==========
+
+The samples of consecutive vectors form one stream per polarization. Sample n
+of the stream is position p of vector v, with n = 16v + p. The filter and the
+smoothing run across the stream, so results near position 0 and position 15
+use samples and powers of the neighbouring vectors. The positions form a ring
+whose one seam lies between position 15 of a vector and position 0 of the
+next.
+
+Requantization rounds to nearest with ties toward plus infinity and then
+saturates to the signed 8-bit range:
+
+* rq(a, s) = floor((a + 2^(s-1)) / 2^s)
+* sat8(a) = min(127, max(-128, a))
+
+Filter taps are in units of 2^-5 and the phase in units of 2^-28 rad, so the
+two requantizations shift by 5 and by 28 bits. All other arithmetic is exact.
+Complex products take re = hr xr - hi xi and im = hr xi + hi xr.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Step
+     - Operation at sample n, per polarization unless noted
+     - Width
+   * - Filter
+     - s = sum over k = -3..3 of h_|k| x[n+k], folded as h_0 x[n] plus
+       h_k (x[n-k] + x[n+k]) for k = 1..3
+     - pre-add 9 bits, sum 17 bits signed, per component
+   * - First requantization
+     - y[n] = sat8(rq(s, 5)) per component
+     - 8 bits signed
+   * - Power
+     - P[n] = sum of the squares of the four components of y[n] on X and Y
+     - 17 bits unsigned
+   * - Smoothing
+     - S[n] = g_0 P[n] + g_1 (P[n-1] + P[n+1]) + g_2 (P[n-2] + P[n+2])
+     - pre-add 18 bits, sum 25 bits unsigned
+   * - Phase
+     - phi[n] = S[n] w, shared by both polarizations
+     - 35 bits signed
+   * - Rotation
+     - r = y_re 2^28 - phi y_im and i = y_im 2^28 + phi y_re
+     - 42 bits signed, per component
+   * - Second requantization
+     - sat8(rq(r, 28)) and sat8(rq(i, 28))
+     - 8 bits signed
+
+Each vector v is computed under one profile p(v), whose filter taps, smoothing
+taps and weight are used for every position of v. A power of a neighbouring
+vector that enters S[n] is that vector's own P, computed with its own filter
+taps. After a core reset the history is zero, so x[n] = 0 for every sample
+before the first vector accepted after the reset. The result of vector v needs
+the samples of vector v+1, so a vector leaves the block only after later
+vectors have been read.
+
+Profiles
+========
+
+A profile holds four complex filter taps (6 bits signed per part), three
+smoothing taps (6 bits unsigned) and the weight (10 bits signed), 76 bits in
+all. Tap h_0 is the center tap and h_k, for k = 1..3, the pair at offsets -k
+and +k. Tap g_0 is the center smoothing tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - h_k, real part (k = 0..3)
+     - [12k+5:12k]
+   * - h_k, imaginary part
+     - [12k+11:12k+6]
+   * - g_m (m = 0..2)
+     - [48+6m+5:48+6m]
+   * - w
+     - [75:66]
+
+The profile store is two single-port 128x64 macros (``fakeram7_128x64``) read
+as one 128-bit word, 128 profiles. Macro 0 holds bits [63:0] and macro 1 bits
+[127:64]. The profile is in bits [75:0], and bits [127:76] are written as zero.
+
+Selecting a profile reads the store into a pending register, and the next
+enabled cycle loads the active register ``profile_q``, which is broadcast to
+all tiles. Each lane copies it into its multipliers' operand registers every
+enabled cycle. Delayed copies inside the tile carry the smoothing taps and the
+weight along with the vector. The first vector under the new profile is the
+first vector whose filter stage runs in the first enabled cycle after
+``profile_q`` loads, and every later vector is under the new profile too, so a
+change lands on one vector boundary in every stage.
+
+The zero vectors that the flush leaves ahead of the first vector after a reset
+take part in this rule like any other vector. Their powers next to the seam
+see the first vector's samples through the filter, so their taps matter. When
+the host selects a profile before it sends the first vector, that profile
+reaches those zero vectors too, and the first vector's results are those of a
+stream whose history is zero under the same profile.
+
+Positions and tiles
+===================
+
+The tiles stand in two rows of four. The chain runs west to east along the
+upper row (tiles 0 to 3) and east to west along the lower row (tiles 4 to 7),
+which is mirrored. In the upper row a tile's west lane takes the lower of its
+two positions. In the lower row the chain runs the other way, so the top wires
+the west lane to the higher position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Row, orientation
+     - West lane
+     - East lane
+     - West neighbour
+     - East neighbour
+   * - 0
+     - upper, R0
+     - 0
+     - 1
+     - tile 7, across the spine (seam)
+     - tile 1
+   * - 1, 2
+     - upper, R0
+     - 2t
+     - 2t+1
+     - tile t-1
+     - tile t+1
+   * - 3
+     - upper, R0
+     - 6
+     - 7
+     - tile 2
+     - tile 4, across the spine
+   * - 4
+     - lower, MX
+     - 9
+     - 8
+     - tile 5
+     - tile 3, across the spine
+   * - 5, 6
+     - lower, MX
+     - 2t+1
+     - 2t
+     - tile t+1
+     - tile t-1
+   * - 7
+     - lower, MX
+     - 15
+     - 14
+     - tile 0, across the spine (seam)
+     - tile 6
+
+The links are 0E-1W, 1E-2W, 2E-3W, 3E-4E, 4W-5E, 5W-6E, 6W-7E and 7W-0W. On the
+two links that cross the spine an east edge meets an east edge and a west edge
+meets a west edge, because the lower row is mirrored.
+
+At one position per tile, tile t takes position t, and the vector narrows to
+eight positions (256 bits). The tile order, the links and the orientation stay
+as above.
+
+Neighbour exchange
+==================
+
+The filter needs the three nearest samples on each side of a position and the
+smoothing the two nearest powers. A tile trades them with its west and east
+neighbours only, over registered links. Every value is launched from a
+register and captured into a receive register at the pin, one hop per cycle.
+On each edge a tile sends its own two samples and forwards the nearest sample
+that it received on the opposite edge, so a sample three positions away
+arrives after two hops. It also sends its two powers. Both filters are
+symmetric, so a result does not depend on which edge faces the lower
+positions, and one tile design serves both rows. The sample buses are 96 bits
+(three positions) and the power buses 34 bits (two 17-bit powers) on each edge
+and in each direction.
+
+A tile filters the vector three behind its input register and smooths the
+power of the vector two behind its power register. Each received value passes
+a short delay line after its receive register. A value that crosses the seam
+toward position 0 belongs to the previous vector and waits one register
+longer. A value that crosses toward position 15 belongs to the next vector and
+waits one register less.
+
+.. list-table:: Extra registers after the receive register, two positions per tile
+   :header-rows: 1
+
+   * - Received value
+     - Hops
+     - Ordinary
+     - Crossing toward position 0
+     - Crossing toward position 15
+   * - neighbour's two samples
+     - 1
+     - 2
+     - 3
+     - 1
+   * - forwarded sample
+     - 2
+     - 1
+     - 2
+     - 0
+   * - neighbour's two powers
+     - 1
+     - 1
+     - 2
+     - 0
+
+At one position per tile a sample three positions away takes three hops and
+the second power two, so the filter lag becomes four and the smoothing lag
+three. The buses keep their widths. A tile then sends its own sample and the
+two nearest samples received on the opposite edge, and its own power and the
+nearest power received on the opposite edge.
+
+.. list-table:: Extra registers after the receive register, one position per tile
+   :header-rows: 1
+
+   * - Received value
+     - Hops
+     - Ordinary
+     - Crossing toward position 0
+     - Crossing toward position 15
+   * - neighbour's sample
+     - 1
+     - 3
+     - 4
+     - 2
+   * - sample forwarded once
+     - 2
+     - 2
+     - 3
+     - 1
+   * - sample forwarded twice
+     - 3
+     - 1
+     - 2
+     - 0
+   * - neighbour's power
+     - 1
+     - 2
+     - 3
+     - 1
+   * - forwarded power
+     - 2
+     - 1
+     - 2
+     - 0
+
+A static 3-bit strap on each edge (``west_seam``, ``east_seam``) tells the
+tile where the seam lies relative to that edge and in which direction. A value
+crosses the seam when the seam lies between the receiving tile and the tile
+that launched it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Seam position
+     - Values that cross
+   * - 0
+     - none
+     - none
+   * - 1
+     - at this edge, toward position 0
+     - all received values
+   * - 2
+     - at this edge, toward position 15
+     - all received values
+   * - 3
+     - beyond the neighbour, toward position 0
+     - values launched beyond the neighbour
+   * - 4
+     - beyond the neighbour, toward position 15
+     - values launched beyond the neighbour
+   * - 5
+     - two tiles away, toward position 0 (one position per tile only)
+     - the sample forwarded twice
+   * - 6
+     - two tiles away, toward position 15 (one position per tile only)
+     - the sample forwarded twice
+
+At two positions per tile the top ties tile 0 west to 1, tile 1 west to 3,
+tile 7 west to 2 and tile 6 west to 4. Tile 6's west neighbour is tile 7,
+which forwards position 0 of the next vector. At one position per tile the top
+ties tile 0 west to 1, tile 1 west to 3, tile 2 west to 5, tile 7 west to 2,
+tile 6 west to 4 and tile 5 west to 6. Every other edge is tied to 0.
+
+Pipeline and latency
+====================
+
+A step takes at most 24 cycles with the enable high, counted from the buffer
+read to the output port, because subcarrier timing recovery closes its loop
+around the chain. The input side is fixed at two edges, so the port-to-port
+latency with an empty buffer and vectors arriving back to back is at most 26
+edges. The table is the first count, and the RTL may add stages within the
+budget. ``TILE_LATENCY`` in the package counts the enabled cycles from the
+tile input register to the tile result register (18 in the first count, at
+most 21), and the top's valid pipeline follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register at the west edge
+   * - 1
+     - buffer write
+   * - 2
+     - buffer read, where the 24 cycles start
+   * - 3
+     - feeder register in the spine, across from each tile
+   * - 4
+     - tile input register
+   * - 5 to 7
+     - sample delay while the neighbours' samples arrive
+   * - 8 to 11
+     - filter pre-add, products, sum, requantization
+   * - 12, 13
+     - power of both polarizations
+   * - 14, 15
+     - power delay while the neighbours' powers arrive
+   * - 16 to 18
+     - smoothing pre-add, products, sum
+   * - 19 to 22
+     - phase, rotation products, sum, requantization into the tile result
+       register
+   * - 23
+     - output register at the east edge
+
+The first count uses 21 of the 24 cycles. At one position per tile the longer
+lags add one sample delay and one power delay, 23 of 24 cycles.
+
+Flow control
+============
+
+A vector that arrives while the buffer already holds 128 vectors, counted
+before that cycle's read, is dropped and sets the sticky overflow status bit.
+The read and the write therefore never meet on one buffer entry. The register
+bit ``CONTROL.hold`` stops the feeder reading, so ``en_q`` stays low and
+vectors accumulate in the buffer. A stall or a hold changes when results leave
+the block and never their values.
+
+After a core reset the feeder pushes ``FLUSH_CYCLES`` zero vectors with their
+valid bits low and ``en_q`` high, and buffer reads wait meanwhile.
+``FLUSH_CYCLES`` is a package constant that covers every stage from the feeder
+register to the tile result register, so afterwards every history register,
+delay line and profile copy holds zeros. Vectors that arrive during the flush
+are buffered. The flush ends before the core is ready for register
+accesses, so no register shows it.
+
+Resets
+======
+
+Each domain's reset (``rst_n`` for ``clk``, ``cfg_rst_n`` for ``cfg_clk``) is
+asserted asynchronously into a two-flop synchronizer with an asynchronous
+clear, followed by two plain flops. Only the last plain flop is used, as a
+synchronous reset, by every other register of the domain, so every one of them
+can be a scan flop and an asynchronous assertion can never corrupt a register
+such as the store's write enable. The tile has no reset.
+
+A core reset alone clears the buffer pointers, the pending register and ``profile_q``, so all taps are zero and results are zero
+until the host selects a profile again. ``STATUS.profile_valid`` is cleared,
+and the profile store keeps its contents. ``in_valid`` is ignored at the first
+four rising ``clk`` edges after ``rst_n`` rises, and the fifth edge is the
+first that accepts a vector. The core flag ``core_ready`` stays low for
+``READY_DELAY`` = 64 ``clk`` cycles after the core reset ends, which is more
+than four ``cfg_clk`` periods. Meanwhile the core serves no register access
+and raises no acknowledge. The core's read-data register has no reset, so an
+acknowledge still inside the synchronizer returns the data read before the
+reset. The staging registers have no reset either, so a profile write
+served again after the reset writes the staged profile. An access in flight is
+served once the core is ready, with one ``cfg_ack``.
+
+A configuration reset alone leaves the core running on its active profile.
+``cfg_ack`` falls, and the configuration side accepts no request until it has
+seen the core's acknowledge low. ``cfg_req`` is first accepted at the fifth
+rising ``cfg_clk`` edge after ``cfg_rst_n`` rises. The interface
+specification gives the outcome of every access across each reset.
+
+Floorplan
+=========
+
+The die is about 380 by 250 um, close to 3:2. Tiles are about 80 by 100 um at
+66% utilization and stand in two rows of four on either side of a horizontal
+spine about 42 um tall. The upper row is placed R0 and the lower row MX, so
+both rows face the spine with the tile's south edge. Two rows and the spine
+take 242 um of the height. Four tiles and three channels of at most 12 um take
+356 um of the width, which leaves about 12 um on each side for the input and
+output registers.
+
+.. code-block:: text
+
+              north
+        +--------------------------------------------------------+
+        |  [ tile 0 ]    [ tile 1 ]    [ tile 2 ]    [ tile 3 ]  |
+   in   |  buf 0, 7      buf 1, 6   center  buf 2, 5   buf 3, 4  |   out
+  (west)|  [ tile 7 ]    [ tile 6 ]    [ tile 5 ]    [ tile 4 ]  | (east)
+        +--------------------------------------------------------+
+              south: clk, rst_n, cfg_*, scan_* at the center
+
+Column c of the spine holds buffer slices c and 7-c, each feeding the tile
+above or below it. The buffer macros (8.36 by 33.6 um in the kit's abstract)
+fit the spine's height with their pins on the west edge, so each keeps a pin
+channel on that side. The profile store (two macros of 16.72 by 21.6 um), the
+active register, the enable register, the buffer pointers and the register
+port sit at the spine center. Input registers line the west margin and output
+registers the east margin. The seam link between tiles 7 and 0 and the link
+between tiles 3 and 4 cross the spine vertically in the margins.
+
+Neighbour pins are on the tile's west and east edges, aligned across the
+channels and gathered toward the spine end of each edge. All other tile pins
+are on the tile's south edge, which faces the spine in both rows. The top's
+pins are placed by the data flow, and the interface specification gives
+their function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Width
+     - Clock
+     - Edge
+   * - ``in_valid``, ``in_data``
+     - 1, 512
+     - ``clk``
+     - west
+   * - ``out_valid``, ``out_data``
+     - 1, 512
+     - ``clk``
+     - east
+   * - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+     - 1 each
+     -
+     - south, at the center
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 1, 1, 8, 32
+     - ``cfg_clk``
+     - south, at the center
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 1, 32
+     - ``cfg_clk``
+     - south, at the center
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 17, 17
+     - ``clk``, and ``cfg_clk`` for chain 16
+     - south, at the center
+
+Tiles route on M1 to M6 and leave one third of the M6 tracks free, in bands,
+for the top's buses over them. The top routes up to M7 and uses M8 and M9 for
+power. With a third of M6 taken, the neighbour exchange, the broadcast and the
+1,024 bits of sample traffic compete for M5.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Uncertainty, hold and setup
+   * - ``clk``
+     - ``func``
+     - 0.7407 ns
+     - 10 ps, 22 ps
+   * - ``clk``
+     - ``shift``
+     - 10 ns
+     - 10 ps, 300 ps
+   * - ``cfg_clk``
+     - ``func``, ``shift``
+     - 10 ns
+     - 10 ps, 300 ps
+
+``clk`` and ``cfg_clk`` are asynchronous to each other. In ``shift``,
+``scan_en`` is 1 and both clocks run at 100 MHz. Setup is met at SS, and hold
+at SS and FF.
+
+The core tree is rooted at the spine center and balanced as one tree across
+the hierarchy. Each tile's clock pin is a sink whose insertion delay is the
+tile's own, and the top's registers and SRAMs are balanced to the same
+arrival. Skew at flops across the hierarchy is at most 120 ps, shared as 70 ps
+inside a tile and 50 ps at the top (the spread of the tile clock pins after
+insertion, together with the top's own registers). Tiles that exchange data
+have mean clock arrivals within 30 ps of each other, and the top's port
+registers lie within 30 ps of the mean arrival.
+
+Clock gates are the kit's ICG behind the wrapper ``dbp_clock_gate``, one per
+stage and lane, about 40 in a tile, with the test enable on ``scan_en``.
+
+Scan
+====
+
+Full scan uses 17 chains at the top. Chains 0 to 15 are on ``clk``, each
+threading one of the two chains of a tile and a share of the top's own
+registers, stitched by location after the floorplan. Tile t's chains take
+``scan_in[2t+1:2t]`` and drive ``scan_out[2t+1:2t]``. Chain 16 holds the
+``cfg_clk`` registers. No chain ends on a synchronizer's first stage.
+
+Power
+=====
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside a tile, from
+its M6 pins to its rails, and 2.0% in the top, from the bumps to the tile pins
+and the top's rails, because the drops of the two levels add. Each SRAM is
+counted at 2 mW. SLVT cells are at most 25% of the cells at each level and
+over the whole block, and LVT is unrestricted.
+
+The SRAM models are typical only. The buffer and store access times in the
+budgets below and the SRAM share of the IR drop are therefore estimates.
+
+Budgets
+=======
+
+The enable and broadcast paths are ordinary single-cycle paths with no
+multicycle or false-path exception, because a stall or a profile change can
+fall on any vector. The tile's port budgets are shares of the 740.7 ps period
+spent inside the tile. The rest is left to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile boundary
+     - Share inside the tile
+     - Inside the tile
+     - Left outside
+   * - ``enable``, ``profile``
+     - 55%, less the clock gate's early clock
+     - 407.4 ps
+     - 333.3 ps, from ``en_q`` or ``profile_q`` to the pin
+   * - ``samples_in``
+     - 60%
+     - 444.4 ps
+     - 296.3 ps, from the feeder register to the pin
+   * - ``results_out``
+     - 30%, from the tile result register
+     - 222.2 ps
+     - 518.5 ps, to the output register up to 330 um away
+   * - neighbour outputs
+     - 20%, from the register through the port buffer
+     - 148.1 ps
+     - see below
+   * - neighbour inputs
+     - 30%, from the pin to the receive register
+     - 222.2 ps
+     - see below
+
+A neighbour link thus leaves 370.4 ps, half the period, for the channel or the
+spine crossing, OCV and the clock offset of at most 30 ps between the two
+tiles. Hold at FF on these links is met inside the receiving tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Mode
+     - Delay outside the block
+     - Left inside
+   * - ``in_valid``, ``in_data``
+     - ``func``
+     - 300 ps
+     - 440.7 ps to the input register
+   * - ``out_valid``, ``out_data``
+     - ``func``
+     - 330 ps
+     - 410.7 ps from the output register
+   * - ``cfg_*``
+     - ``func``
+     - 5 ns
+     - 5 ns
+   * - every port
+     - ``shift``
+     - 3 ns (30%)
+     - 7 ns
+
+Port delays count from the mean clock arrival at the port registers. SDC files
+are in ps and fF.
+
+Verification
+============
+
+The reference model (model/dbp_model.py) computes every result bit-exactly
+from the arithmetic above, vector by vector, with one profile per vector and
+zero history after a reset. tests/test_model.py checks it against worked
+examples and against a plain evaluation of the formulas, and exits nonzero on
+a failure.
+
+model/gen_cases.py writes the bench's cases for two positions per tile into
+tests/cases/ and for one position into tests/cases/one_position/ (``python3
+model/gen_cases.py``, and ``--check`` to compare). The bench reads them with
+``$readmemh``. Every line holds one hex word after the leading comment lines.
+Vector words are laid out as ``in_data``, and profile words as the profile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+   * - lengths.hex
+     - workload length, impulse length, saturation length, first vector that
+       the overflow run drops, number dropped
+   * - workload_in.hex
+     - 300 random vectors (200 at one position per tile), samples near
+       Gaussian with an rms of 30
+   * - workload_profile.hex
+     - profile A, then profile B
+   * - workload_out.hex, workload_b_out.hex
+     - result of each input vector under A, and under B
+   * - workload_switch_out.hex
+     - for each boundary v from 1 up, the results of vectors v-1 and v when v
+       is the first vector under B
+   * - overflow_out.hex
+     - results under A without the dropped vectors
+   * - impulse_in.hex, impulse_profile.hex, impulse_out.hex
+     - a single nonzero sample at every position, polarization and component,
+       each between zero vectors, under a profile whose taps are all distinct
+   * - saturation_in.hex, saturation_profile.hex, saturation_out.hex
+     - full-scale vectors and vectors whose results round ties in both
+       requantizations
+
+Every expected result assumes a core reset before the first vector, the case's
+first profile selected before the first vector is sent, and zero vectors after
+the last. When a profile switch lands on boundary v, the results before v-1
+are those under A, the results of v-1 and v are in workload_switch_out.hex,
+and the later ones are those under B. Exactly one boundary fits a run.
+
+The self-checking testbench compares every delivered vector with these files.
+Its runs are ``workload`` (sustained traffic, giving the latency and
+throughput figures and the activity for power), ``subcarrier_rate`` (input at
+21.25 of 21.6 GS/s, so the buffer runs dry repeatedly), ``random_gaps``,
+``empty_edge`` (a vector arriving in the cycle the buffer empties),
+``overflow``, ``profile_switch``, ``impulse``, ``core_reset``, ``cfg_reset``,
+``reset_offsets`` (a core reset at every cycle offset across a read and
+across a write) and ``saturation``.
