@@ -1,0 +1,34 @@
+module dbp_buffer_ram
+  import dbp_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           write_enable,
+  input  logic [BUFFER_ADDRESS_BITS-1:0] write_address,
+  input  logic [TILE_SAMPLE_BITS-1:0]    write_data,
+  input  logic                           read_enable,
+  input  logic [BUFFER_ADDRESS_BITS-1:0] read_address,
+  output logic [TILE_SAMPLE_BITS-1:0]    read_data
+);
+
+  localparam int MACRO_BITS = 64;
+
+  logic [MACRO_BITS-1:0] macro_write_data;
+  logic [MACRO_BITS-1:0] macro_read_data;
+
+  assign macro_write_data = MACRO_BITS'(write_data);
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (macro_write_data),
+    .wmask_in  ({MACRO_BITS{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_read_data)
+  );
+
+  assign read_data = macro_read_data[TILE_SAMPLE_BITS-1:0];
+
+endmodule
