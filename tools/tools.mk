@@ -1,0 +1,35 @@
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_SCRIPT = $(ROOT)/tools/synth.tcl
+SYNTH_EFFORT ?= high
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LEFS = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, and scan flops are swapped in after the floorplan.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# netlist, constraints and reports of one level in $(BUILD)/synth
+define synthesize
+	mkdir -p $(BUILD)/synth
+	cd $(ROOT) && env SYNTH_TOP=$(1) SYNTH_OUTPUT=$(abspath $(BUILD))/synth/$(1).v \
+	    SYNTH_SDC="$(2)" SYNTH_RTL="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(SYNTH_EXE) --run-record $(BUILD)/synth/$(1).run.json $(SYNTH_SCRIPT) > $(BUILD)/synth/$(1).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/synth/$(1).log; exit 1; }
+	cp $(2) $(BUILD)/synth/$(1).sdc
+endef
+
+# the open flow's make, with the router in place of OpenROAD
+PNR_EXE ?= $(shell command -v laypnr)
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_THREADS) \
+    DONT_USE_CELLS='$(PNR_DONT_USE)'
