@@ -1,0 +1,113 @@
+set period 10000
+
+# core clock at the shift rate
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# configuration clock, asynchronous to clk
+create_clock -name cfg_clk -period $period [get_ports cfg_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 10 [get_clocks cfg_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# memories
+# The memory views are typical only, so their own delays take twice the derate of the cells around them.
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# scan enable
+# Case analysis: the tester holds scan_en at 1 for the whole of shift mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [get_ports {in_valid in_data[*] out_valid out_data[*]}]
+set_load 5 [get_ports {rst_n cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*]}]
+set_load 5 [get_ports {scan_en scan_in[*] scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set cfg_clock [at_mean_arrival cfg_clk]
+set share [expr {0.30 * $period}]
+
+# samples and results
+set_input_delay {*}$core_clock -max $share [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$core_clock -max $share [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {out_valid out_data[*]}]
+
+# register port
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_clock -max $share $cfg_inputs
+set_input_delay {*}$cfg_clock -min 0 $cfg_inputs
+set_output_delay {*}$cfg_clock -max $share $cfg_outputs
+set_output_delay {*}$cfg_clock -min 0 $cfg_outputs
+
+# scan chains
+# Chains 0 to 15 run through the tiles on clk, chain 16 through the cfg_clk registers.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max $share [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $share [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$cfg_clock -max $share [get_ports {scan_in[16]}]
+set_input_delay {*}$cfg_clock -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$cfg_clock -max $share [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg_clock -min 0 [get_ports {scan_out[16]}]
+
+# scan enable, held by the case analysis above
+set_input_delay {*}$core_clock -max $share [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# resets
+# rst_n and cfg_rst_n are asynchronous at their pins and clear only the first two stages of their reset
+# synchronizers, whose release follows the domain's clock. Each keeps the bound of functional mode.
+set core_period 740.7
+set reset_pins [get_ports {rst_n cfg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins \
+    -comment "asynchronous resets into their synchronizers, bounded in length"
+set_false_path -hold -from $reset_pins \
+    -comment "asynchronous resets into their synchronizers, no removal check"
+
+# register port crossings
+# The request and both acknowledge and ready flags pass two-flop synchronizers. The held address, write flag and data
+# are stable while the synchronized request is high, and the core's read data while its acknowledge is, so each is
+# captured only behind its synchronizer. The clocks share a period in this mode but not a source, so the crossings
+# keep the functional bound and take no hold check.
+set request [get_cells u_port_cfg.request_q*]
+set request_sync [get_cells u_port_core.u_request_sync.first_q*]
+set held [get_cells u_port_cfg.held_*]
+set flags [get_cells {u_port_core.acknowledge_q* u_port_core.ready_q*}]
+set flag_syncs [get_cells {u_port_cfg.u_acknowledge_sync.first_q* u_port_cfg.u_ready_sync.first_q*}]
+set core_read_data [get_cells u_port_core.read_data_q*]
+set cfg_read_data [get_cells u_port_cfg.rdata_q*]
+
+set_max_delay $core_period -ignore_clock_latency -from $request -to $request_sync \
+    -comment "request into the core's two-flop synchronizer"
+set_false_path -hold -from $request -to $request_sync \
+    -comment "request into the core's two-flop synchronizer"
+set_max_delay $core_period -ignore_clock_latency -from $held -to [get_clocks clk] \
+    -comment "held access, read by the core behind the synchronized request"
+set_false_path -hold -from $held -to [get_clocks clk] \
+    -comment "held access, read by the core behind the synchronized request"
+set_max_delay $core_period -ignore_clock_latency -from $flags -to $flag_syncs \
+    -comment "acknowledge and ready into the cfg_clk synchronizers"
+set_false_path -hold -from $flags -to $flag_syncs \
+    -comment "acknowledge and ready into the cfg_clk synchronizers"
+set_max_delay $core_period -ignore_clock_latency -from $core_read_data -to $cfg_read_data \
+    -comment "read data, taken behind the synchronized acknowledge"
+set_false_path -hold -from $core_read_data -to $cfg_read_data \
+    -comment "read data, taken behind the synchronized acknowledge"

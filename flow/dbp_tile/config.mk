@@ -1,0 +1,45 @@
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON = $(abspath $(TILE_FLOW)/../common)
+
+export DESIGN_NAME = dbp_tile
+export DESIGN_NICKNAME = dbp_tile
+export PLATFORM = asap7
+
+# netlist and libraries
+# The netlist comes from the project's synthesis and mixes three thresholds, so every flavour's views are loaded.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export SDC_FILE = $(FLOW_SDC)
+export SCAN_EN_FREE = 1
+
+# floorplan
+# The outline was fixed from the first placed tile at 66% utilization, scan flops and taps included.
+export DIE_AREA = 0 0 74.034 97.74
+export CORE_AREA = 1.08 1.08 72.954 96.66
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export LINK_PIN_START = 2.0
+export SOUTH_PIN_CORNER = 4.0
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export M6_BANDS = 9
+export SCAN_ENABLE_PORT = scan_en
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 2
+export SCAN_BAND = 1.35
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_COMMON)/clock_tree.tcl
+export CTS_MAX_SKEW = 55
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_COMMON)/repair_timing.tcl
+export HOLD_SLACK_MARGIN = 8
+
+include $(TILE_FLOW)/../../tools/pnr.mk

@@ -1,0 +1,73 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON = $(abspath $(TOP_FLOW)/../common)
+
+export DESIGN_NAME = dbp_top
+export DESIGN_NICKNAME = dbp_top
+export PLATFORM = asap7
+
+# netlist and libraries
+# The netlist mixes three thresholds, so every flavour's views are loaded. The memories have one typical view,
+# which serves both corners, and the tiles come as the abstract of their own run.
+export TILE_ABSTRACT ?= $(abspath $(TOP_FLOW)/../../build/dbp_tile/abstract)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_ABSTRACT)/dbp_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_ABSTRACT)/dbp_tile_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+    $(TILE_ABSTRACT)/dbp_tile.lef
+export SDC_FILE = $(FLOW_SDC)
+export GDS_ALLOW_EMPTY = fake.*
+
+# outline
+# Two rows of four tiles face a spine of 42.24 um, the height of a buffer slice with a strip of 4.32 um above and
+# below it for the feeder registers. Channels of 11.52 um between tiles keep under the limit of 12, the west and
+# east margins of 14.976 um hold the port register columns and the links that turn across the spine, and the south
+# margin of 4.32 um the buffers of the south pins. The outline follows from the tile's abstract, about 3:2, and the
+# core keeps 0.54 um off the die edge, so that only the top straps are pins.
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_ABSTRACT)/dbp_tile.lef 2>/dev/null)
+export TILE_WIDTH = $(word 1,$(TILE_SIZE))
+export TILE_HEIGHT = $(word 2,$(TILE_SIZE))
+export SPINE_HEIGHT = 42.24
+export CHANNEL_WIDTH = 11.52
+export SIDE_MARGIN = 14.976
+export SOUTH_MARGIN = 4.32
+export NORTH_MARGIN = 1.08
+export CORE_MARGIN = 0.54
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", 2 * $(SIDE_MARGIN) + 4 * $(TILE_WIDTH) + 3 * $(CHANNEL_WIDTH) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(SOUTH_MARGIN) + 2 * $(TILE_HEIGHT) + $(SPINE_HEIGHT) + $(NORTH_MARGIN) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+    $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - $(CORE_MARGIN), $(DIE_HEIGHT) - $(CORE_MARGIN) }')
+
+# floorplan
+# The scan swap rebuilds the flops, after which the constraints are read again. Macros, regions and the pins'
+# sides follow the data flow, and the grid is built with covers over the tiles' M6 that are taken off after it.
+# The macro placer gets no halo, since its soft blockages would keep the feeder registers out of the spine.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export SCAN_ENABLE_PORT = scan_en
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export SOUTH_PIN_REACH = 24
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MEMORY_PIN_CHANNEL = 5.184
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/guides.tcl
+export PORT_REGISTER_REACH = 16
+export FEEDER_STRIP = 4.32
+export BROADCAST_REACH = 20
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/open_bands.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
