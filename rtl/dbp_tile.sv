@@ -37,7 +37,7 @@ module dbp_tile
   assign scan_out = '0;
 
   // input register and own sample delay
-  // The input register drives the neighbor links directly, and the last stage holds the vector SAMPLE_LAG behind it.
+  // The last stage holds the vector SAMPLE_LAG behind the input register.
   logic [POSITIONS_PER_TILE-1:0][SAMPLE_LAG:0][POSITION_BITS-1:0] own_samples;
 
   for (genvar i = 0; i < POSITIONS_PER_TILE; i++) begin : g_input
@@ -53,13 +53,13 @@ module dbp_tile
     );
   end
 
-  // neighbor receive
-  logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] west_received_samples;
-  logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] east_received_samples;
+  // neighbor edges
+  logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] west_send_samples;
+  logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] east_send_samples;
   logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] west_aligned_samples;
   logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0] east_aligned_samples;
-  logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     west_received_powers;
-  logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     east_received_powers;
+  logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     west_send_powers;
+  logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     east_send_powers;
   logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     west_aligned_powers;
   logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]     east_aligned_powers;
 
@@ -70,8 +70,10 @@ module dbp_tile
     .seam            (west_seam),
     .sample_in       (west_sample_in),
     .power_in        (west_power_in),
-    .received_samples(west_received_samples),
-    .received_powers (west_received_powers),
+    .send_samples    (west_send_samples),
+    .send_powers     (west_send_powers),
+    .sample_out      (west_sample_out),
+    .power_out       (west_power_out),
     .aligned_samples (west_aligned_samples),
     .aligned_powers  (west_aligned_powers)
   );
@@ -83,8 +85,10 @@ module dbp_tile
     .seam            (east_seam),
     .sample_in       (east_sample_in),
     .power_in        (east_power_in),
-    .received_samples(east_received_samples),
-    .received_powers (east_received_powers),
+    .send_samples    (east_send_samples),
+    .send_powers     (east_send_powers),
+    .sample_out      (east_sample_out),
+    .power_out       (east_power_out),
     .aligned_samples (east_aligned_samples),
     .aligned_powers  (east_aligned_powers)
   );
@@ -132,15 +136,17 @@ module dbp_tile
 
   // power and own power delay
   logic [POSITIONS_PER_TILE-1:0][POWER_BITS-1:0]                power;
+  logic [POSITIONS_PER_TILE-1:0][POWER_BITS-1:0]                next_power;
   logic [POSITIONS_PER_TILE-1:0][POWER_LAG-1:0][POWER_BITS-1:0] own_powers;
 
   for (genvar i = 0; i < POSITIONS_PER_TILE; i++) begin : g_power
     dbp_tile_power u_power (
-      .clk    (clk),
-      .enable (enable),
-      .scan_en(scan_en),
-      .samples(filtered[i]),
-      .power  (power[i])
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .samples   (filtered[i]),
+      .power     (power[i]),
+      .next_power(next_power[i])
     );
 
     dbp_tile_delay #(
@@ -244,25 +250,26 @@ module dbp_tile
     );
   end
 
-  // neighbor links
-  // Each edge sends the tile's own samples and powers nearest first, then forwards what the opposite edge received.
+  // neighbor send values
+  // Each edge sends the tile's own samples and powers nearest first, then forwards what the opposite edge receives.
+  // Forwarded values load straight from the opposite pins, in step with the receive register there.
   for (genvar s = 0; s < EXCHANGE_SAMPLES; s++) begin : g_sample_link
     if (s < POSITIONS_PER_TILE) begin : g_own
-      assign west_sample_out[POSITION_BITS*s +: POSITION_BITS] = own_samples[s][0];
-      assign east_sample_out[POSITION_BITS*s +: POSITION_BITS] = own_samples[POSITIONS_PER_TILE-1-s][0];
+      assign west_send_samples[s] = samples_in[POSITION_BITS*s +: POSITION_BITS];
+      assign east_send_samples[s] = samples_in[POSITION_BITS*(POSITIONS_PER_TILE-1-s) +: POSITION_BITS];
     end else begin : g_forward
-      assign west_sample_out[POSITION_BITS*s +: POSITION_BITS] = east_received_samples[s-POSITIONS_PER_TILE];
-      assign east_sample_out[POSITION_BITS*s +: POSITION_BITS] = west_received_samples[s-POSITIONS_PER_TILE];
+      assign west_send_samples[s] = east_sample_in[POSITION_BITS*(s-POSITIONS_PER_TILE) +: POSITION_BITS];
+      assign east_send_samples[s] = west_sample_in[POSITION_BITS*(s-POSITIONS_PER_TILE) +: POSITION_BITS];
     end
   end
 
   for (genvar s = 0; s < EXCHANGE_POWERS; s++) begin : g_power_link
     if (s < POSITIONS_PER_TILE) begin : g_own
-      assign west_power_out[POWER_BITS*s +: POWER_BITS] = power[s];
-      assign east_power_out[POWER_BITS*s +: POWER_BITS] = power[POSITIONS_PER_TILE-1-s];
+      assign west_send_powers[s] = next_power[s];
+      assign east_send_powers[s] = next_power[POSITIONS_PER_TILE-1-s];
     end else begin : g_forward
-      assign west_power_out[POWER_BITS*s +: POWER_BITS] = east_received_powers[s-POSITIONS_PER_TILE];
-      assign east_power_out[POWER_BITS*s +: POWER_BITS] = west_received_powers[s-POSITIONS_PER_TILE];
+      assign west_send_powers[s] = east_power_in[POWER_BITS*(s-POSITIONS_PER_TILE) +: POWER_BITS];
+      assign east_send_powers[s] = west_power_in[POWER_BITS*(s-POSITIONS_PER_TILE) +: POWER_BITS];
     end
   end
 

@@ -7,8 +7,10 @@ module dbp_tile_edge
   input  logic [SEAM_BITS-1:0]                              seam,
   input  logic [EXCHANGE_SAMPLE_BITS-1:0]                   sample_in,
   input  logic [EXCHANGE_POWER_BITS-1:0]                    power_in,
-  output logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0]    received_samples,
-  output logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]        received_powers,
+  input  logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0]    send_samples,
+  input  logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]        send_powers,
+  output logic [EXCHANGE_SAMPLE_BITS-1:0]                   sample_out,
+  output logic [EXCHANGE_POWER_BITS-1:0]                    power_out,
   output logic [EXCHANGE_SAMPLES-1:0][POSITION_BITS-1:0]    aligned_samples,
   output logic [EXCHANGE_POWERS-1:0][POWER_BITS-1:0]        aligned_powers
 );
@@ -58,7 +60,6 @@ module dbp_tile_edge
     end
 
     assign crossing = seam_reach != '0 && seam_reach <= HOPS;
-    assign received_samples[s] = taps[0];
     assign aligned_samples[s] = !crossing ? taps[ORDINARY] : toward_first ? taps[ORDINARY+1] : taps[ORDINARY-1];
   end
 
@@ -78,8 +79,18 @@ module dbp_tile_edge
     end
 
     assign crossing = seam_reach != '0 && seam_reach <= HOPS;
-    assign received_powers[s] = taps[0];
     assign aligned_powers[s] = !crossing ? taps[ORDINARY] : toward_first ? taps[ORDINARY+1] : taps[ORDINARY-1];
+  end
+
+  // send registers
+  // These copy the tile's input, power and receive registers instead of sharing them, so that every output leaves
+  // from a register at its own edge within the link budget.
+  always_ff @(posedge sample_clk) begin
+    sample_out <= send_samples;
+  end
+
+  always_ff @(posedge power_clk) begin
+    power_out <= send_powers;
   end
 
 endmodule

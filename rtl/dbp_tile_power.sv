@@ -5,7 +5,8 @@ module dbp_tile_power
   input  logic                     enable,
   input  logic                     scan_en,
   input  logic [POSITION_BITS-1:0] samples,
-  output logic [POWER_BITS-1:0]    power
+  output logic [POWER_BITS-1:0]    power,
+  output logic [POWER_BITS-1:0]    next_power
 );
 
   localparam int ENERGY_BITS = POWER_BITS - 1;
@@ -47,8 +48,11 @@ module dbp_tile_power
   end
 
   // sum of both polarizations
+  // The send registers at both edges load the same sum as the power register.
+  assign next_power = energy[0] + energy[1];
+
   always_ff @(posedge power_clk) begin
-    power <= energy[0] + energy[1];
+    power <= next_power;
   end
 
 endmodule
