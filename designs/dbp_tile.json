@@ -38,7 +38,7 @@
       "rtl/dbp_top_port_core.sv",
       "rtl/dbp_top_output.sv",
       "rtl/dbp_top.sv",
-      "tb/dbp_reference_pkg.sv",
+      "tb/dbp_bench_pkg.sv",
       "tb/dbp_tb.sv"
     ],
     "inc": [],
@@ -47,7 +47,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=subcarrier_rate +seed=2",
+      "+test=random_gaps +seed=3",
+      "+test=empty_edge +seed=4",
+      "+test=overflow +seed=5",
+      "+test=profile_switch +seed=6",
+      "+test=impulse +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=cfg_reset +seed=9",
+      "+test=reset_offsets +seed=10",
+      "+test=saturation +seed=11",
+      "+test=model_cases +seed=12"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

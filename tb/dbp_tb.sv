@@ -1,0 +1,1783 @@
+module dbp_tb;
+
+  timeunit 1ns;
+  timeprecision 100fs;
+
+  import dbp_pkg::*;
+  import dbp_bench_pkg::*;
+
+  // figures of the interface contract
+  localparam int DROPPED_EDGES = 4;
+  localparam int READY_DELAY = 64;
+  localparam int RESET_SETTLE_EDGES = 4;
+  localparam int DEPTH_LIMIT = 24;
+  localparam int ACCESS_CYCLES_LIMIT = 10;
+  localparam real CFG_PERIOD_NS = 10.0;
+  localparam real DRIVE_DELAY_NS = 1.0;
+
+  // bench limits
+  localparam int CFG_TIMEOUT_CYCLES = 400;
+  localparam int TRAIL_VECTORS = 40;
+  localparam int CASE_LIMIT = 1024;
+
+  // register map
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_STATUS_CLEAR = 8'h0C;
+  localparam logic [7:0] ADDRESS_PROFILE_DATA0 = 8'h10;
+  localparam logic [7:0] ADDRESS_PROFILE_DATA1 = 8'h14;
+  localparam logic [7:0] ADDRESS_PROFILE_DATA2 = 8'h18;
+  localparam logic [7:0] ADDRESS_PROFILE_WRITE = 8'h1C;
+  localparam logic [7:0] ADDRESS_PROFILE_READ = 8'h20;
+  localparam logic [7:0] ADDRESS_PROFILE_SELECT = 8'h24;
+  localparam logic [7:0] ADDRESS_ACTIVE_DATA0 = 8'h28;
+  localparam logic [7:0] ADDRESS_ACTIVE_DATA1 = 8'h2C;
+  localparam logic [7:0] ADDRESS_ACTIVE_DATA2 = 8'h30;
+  localparam logic [31:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h1};
+
+  // STATUS fields
+  localparam int STATUS_PROFILE_VALID = 0;
+  localparam int STATUS_OVERFLOW = 1;
+  localparam int STATUS_FLUSHING = 2;
+
+  // input patterns
+  localparam int PATTERN_EVERY = 0;
+  localparam int PATTERN_RATE = 1;
+  localparam int PATTERN_GAPS = 2;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic [VECTOR_BITS-1:0] in_data = '0;
+  logic out_valid;
+  logic [VECTOR_BITS-1:0] out_data;
+  logic cfg_clk = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [CFG_ADDRESS_BITS-1:0] cfg_addr = '0;
+  logic [CFG_DATA_BITS-1:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [CFG_DATA_BITS-1:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  dbp_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.7407;
+  int minimum_vectors = 100;
+  bit trace = 1'b0;
+
+  // results
+  int errors = 0;
+  int vectors_checked = 0;
+  int accesses_done = 0;
+  int read_checks = 0;
+  int acks_seen = 0;
+  int file_checks = 0;
+  int pipeline_depth = -1;
+  int access_cycles_max = 0;
+  longint request_cfg_edge = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25)
+      $display("ERROR %s at %0.3f ns: %s", test_name, $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (vectors_checked < minimum_vectors)
+      fail($sformatf("only %0d vectors were checked, the run needs %0d", vectors_checked, minimum_vectors));
+    $display("SUMMARY %s seed %0d: %0d vectors checked, %0d against model files, %0d accesses, %0d acknowledges, %0d reads checked, pipeline depth %0d, longest access %0d cycles, errors %0d",
+             test_name, seed, vectors_checked, file_checks, accesses_done, acks_seen, read_checks, pipeline_depth,
+             access_cycles_max, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 5000.0 + 0.5) / 10000.0;
+    low_ns = $floor(period_ns * 10000.0 + 0.5) / 10000.0 - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    int phase_ps;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    phase_ps = 1 + (seed * 7919) % 9973;
+    #(phase_ps * 1ps);
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // watchdog, about four times each run's own length
+  real watchdog_ns = 0.0;
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  // edge counts and reset tracking
+  longint clk_edge = 0;
+  longint cfg_edge = 0;
+  int edges_since_release = 0;
+  int cfg_edges_since_release = 0;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  real core_fall_time = 0.0;
+  real core_rise_time = 0.0;
+  longint cfg_fall_edge = 0;
+  longint cfg_rise_edge = 0;
+  bit scoreboard_clear_pending = 1'b1;
+
+  always @(negedge rst_n) begin
+    core_fall_edge = clk_edge;
+    core_fall_time = $realtime;
+    scoreboard_clear_pending = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_edge = clk_edge;
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge cfg_rst_n)
+    cfg_fall_edge = cfg_edge;
+
+  always @(posedge cfg_rst_n)
+    cfg_rise_edge = cfg_edge;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge++;
+    if (cfg_rst_n !== 1'b1)
+      cfg_edges_since_release = 0;
+    else if (cfg_edges_since_release < OPEN)
+      cfg_edges_since_release++;
+  end
+
+  // scoreboard and the bench's own view of the buffer
+  scoreboard board = new();
+  longint last_input_edge = 0;
+  longint last_output_edge = 0;
+  bit hold_model = 1'b0;
+  int hold_level = 0;
+  int dropped_vectors = 0;
+
+  // model file expectations
+  int file_mode = 0;
+  vector_t file_expected[$];
+  vector_t file_other[$];
+  vector_t file_switch[$];
+  bit file_switched = 1'b0;
+
+  // workload figures
+  bit measuring = 1'b0;
+  int measure_first = 0;
+  int measure_last = 0;
+  int latency_max = 0;
+  int latency_min = OPEN;
+  int measured_first_vector = -1;
+  int measured_last_vector = -1;
+  real measured_first_time = 0.0;
+  real measured_last_time = 0.0;
+
+  // select bookkeeping shared with the register-port driver
+  bit select_in_flight = 1'b0;
+  profile_t select_in_flight_profile;
+  int select_event_index = -1;
+  int select_event_generation = -1;
+  bit select_tied_next = 1'b0;
+
+  function automatic void scoreboard_reset();
+    board.reset();
+    hold_model = 1'b0;
+    hold_level = 0;
+    file_switched = 1'b0;
+
+    // a select still in flight may be served after the reset
+    if (select_in_flight) begin
+      select_event_index = board.event_open(select_in_flight_profile, 1'b1, 1'b0);
+      select_event_generation = board.generation;
+    end
+  endfunction
+
+  function automatic void check_output(vector_t got);
+    int v;
+    int latency;
+    string message;
+
+    v = board.out_count;
+    last_output_edge = clk_edge;
+    message = board.check(got);
+    if (message != "")
+      fail(message);
+    vectors_checked++;
+    if (v + 1 >= board.accepted())
+      return;
+
+    // cross-check against the model's files
+    if (file_mode == 1 && v < file_expected.size()) begin
+      file_checks++;
+      if (got != file_expected[v])
+        fail($sformatf("vector %0d differs from the model file: %s", v, reference::describe(file_expected[v], got)));
+    end
+    if (file_mode == 2 && v < file_expected.size()) begin
+      file_checks++;
+      if (!file_switched && got == file_expected[v]) begin
+      end else if (v + 1 < file_expected.size() && !file_switched && got == file_switch[2*v]) begin
+        file_switched = 1'b1;
+      end else if (v >= 1 && got == file_switch[2*v - 1]) begin
+        file_switched = 1'b1;
+      end else if (got == file_other[v]) begin
+        file_switched = 1'b1;
+      end else begin
+        fail($sformatf("vector %0d matches neither profile nor a switch of the model files", v));
+      end
+    end
+
+    // latency and throughput of the workload
+    latency = int'(clk_edge - board.stream_edge[v]);
+    if (measuring && v >= measure_first && v <= measure_last) begin
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (measured_first_vector < 0) begin
+        measured_first_vector = v;
+        measured_first_time = $realtime;
+      end
+      measured_last_vector = v;
+      measured_last_time = $realtime;
+    end
+  endfunction
+
+  // a release of a full buffer among arrivals
+  bit release_window = 1'b0;
+  int release_offset = 0;
+  vector_t undecided_data[$];
+  longint undecided_edge[$];
+
+  function automatic void resolve_release(longint first_output_edge);
+    longint read_edge;
+    int dropped;
+    read_edge = first_output_edge - release_offset;
+    dropped = 0;
+    for (int i = 0; i < undecided_data.size(); i++) begin
+      if (undecided_edge[i] + 1 <= read_edge) begin
+        dropped++;
+        dropped_vectors++;
+      end else begin
+        board.accept(undecided_data[i], undecided_edge[i]);
+      end
+    end
+    $display("INFO first read after the release at edge %0d: %0d of %0d arrivals at the full buffer dropped",
+             read_edge, dropped, undecided_data.size());
+    if (undecided_data.size() == 0 || dropped == undecided_data.size() || undecided_edge[0] + 1 > read_edge)
+      fail("the release among arrivals did not bracket the first read");
+    undecided_data.delete();
+    undecided_edge.delete();
+    hold_model = 1'b0;
+    hold_level = 0;
+    release_window = 1'b0;
+  endfunction
+
+  // input monitor: what the core accepts
+  always @(posedge clk) begin
+    clk_edge++;
+    if (rst_n !== 1'b1)
+      edges_since_release = 0;
+    else if (edges_since_release < OPEN)
+      edges_since_release++;
+    if (in_valid === 1'b1) begin
+      last_input_edge = clk_edge;
+      if (rst_n === 1'b1 && edges_since_release > DROPPED_EDGES) begin
+        if (hold_model && hold_level >= BUFFER_DEPTH && release_window) begin
+          undecided_data.push_back(in_data);
+          undecided_edge.push_back(clk_edge);
+        end else if (hold_model && hold_level >= BUFFER_DEPTH) begin
+          dropped_vectors++;
+        end else begin
+          board.accept(in_data, clk_edge);
+          if (hold_model)
+            hold_level++;
+        end
+      end
+    end
+  end
+
+  // output monitor
+  logic [VECTOR_BITS-1:0] last_out_data = '0;
+
+  // nothing is judged at the outputs before the first reset has acted
+  bit before_first_reset = 1'b1;
+
+  always @(negedge clk) begin
+    longint after_fall;
+    bit in_reset;
+    after_fall = clk_edge - core_fall_edge;
+    in_reset = rst_n !== 1'b1 || clk_edge <= core_rise_edge + DROPPED_EDGES;
+    if (scoreboard_clear_pending && after_fall >= RESET_SETTLE_EDGES) begin
+      scoreboard_reset();
+      scoreboard_clear_pending = 1'b0;
+      before_first_reset = 1'b0;
+    end
+    if (out_valid === 1'b1 && release_window)
+      resolve_release(clk_edge);
+    if (out_valid === 1'b1) begin
+      if (in_reset && !scoreboard_clear_pending)
+        fail("out_valid is high while the core is in reset");
+      else if (!before_first_reset)
+        check_output(out_data);
+    end else if (!in_reset && out_data !== last_out_data) begin
+      fail("out_data changed while out_valid was low");
+    end
+    if (in_reset && after_fall >= RESET_SETTLE_EDGES && (out_valid !== 1'b0 || out_data !== '0))
+      fail("out_valid and out_data are not at their reset values during the core reset");
+    last_out_data = out_data;
+  end
+
+  // register port monitor: four-phase rules, sampled where the driver does not move
+  real last_request_time = 0.0;
+  bit ack_previous = 1'b0;
+  bit request_previous = 1'b0;
+  logic [CFG_DATA_BITS-1:0] rdata_previous = '0;
+  int acks_in_request = 0;
+  real request_time = 0.0;
+
+  always @(negedge cfg_clk) begin
+    bit cfg_in_reset;
+    cfg_in_reset = cfg_rst_n !== 1'b1 || cfg_edge <= cfg_rise_edge + DROPPED_EDGES;
+    if (cfg_req === 1'b1 && !request_previous) begin
+      acks_in_request = 0;
+      request_time = last_request_time;
+    end
+    if (trace && (cfg_ack !== ack_previous || cfg_req !== request_previous))
+      $display("TRACE %0.3f ns cfg edge %0d since release %0d: req %b ack %b rst %b addr %h rdata %h", $realtime,
+               cfg_edge, cfg_edges_since_release, cfg_req, cfg_ack, cfg_rst_n, cfg_addr, cfg_rdata);
+    if (cfg_ack === 1'b1 && !ack_previous) begin
+      acks_seen++;
+
+      // a configuration reset acts a few edges after its pin falls, and the host drops its request at once
+      if (cfg_req !== 1'b1 && cfg_edge - cfg_fall_edge >= RESET_SETTLE_EDGES)
+        fail("cfg_ack rose with no request");
+      else if (acks_in_request > 0)
+        fail("a second cfg_ack for one request");
+      acks_in_request++;
+
+      // with the core ready an access takes at most ten cycles from the edge that first samples the request
+      if (rst_n === 1'b1 && core_fall_time < core_rise_time
+          && last_request_time > core_rise_time + READY_DELAY * period_ns + 3.0 * CFG_PERIOD_NS
+          && request_cfg_edge >= cfg_rise_edge + DROPPED_EDGES && cfg_fall_edge < request_cfg_edge) begin
+        if (cfg_edge - (request_cfg_edge + 1) > access_cycles_max)
+          access_cycles_max = int'(cfg_edge - (request_cfg_edge + 1));
+        if (cfg_edge - (request_cfg_edge + 1) > ACCESS_CYCLES_LIMIT)
+          fail($sformatf("an access took %0d cfg_clk cycles with the core ready", cfg_edge - (request_cfg_edge + 1)));
+      end
+
+      // the core serves nothing until it is ready again after its reset
+      if (request_time > core_fall_time + 4.0 * period_ns)
+        if (rst_n !== 1'b1 || core_rise_time < core_fall_time || $realtime < core_rise_time + READY_DELAY * period_ns)
+          fail($sformatf("cfg_ack %0.1f ns after the core reset ended, sooner than the ready delay of %0d cycles",
+                         $realtime - core_rise_time, READY_DELAY));
+    end
+    if (cfg_ack === 1'b0 && ack_previous && cfg_req === 1'b1 && !cfg_in_reset)
+      fail("cfg_ack fell while cfg_req was still high");
+    if (cfg_ack === 1'b1 && ack_previous && cfg_write === 1'b0 && cfg_rdata !== rdata_previous)
+      fail("cfg_rdata changed while cfg_ack was high");
+    if (cfg_ack !== 1'b0 && cfg_in_reset && cfg_edge - cfg_fall_edge >= RESET_SETTLE_EDGES)
+      fail("cfg_ack is not low during the configuration reset");
+    ack_previous = cfg_ack === 1'b1;
+    request_previous = cfg_req === 1'b1;
+    rdata_previous = cfg_rdata;
+  end
+
+  // register port driver, one process that serves the scenario's accesses in turn
+  profile_t store_shadow[PROFILE_COUNT];
+  bit store_known[PROFILE_COUNT];
+  real last_ack_fall_time = 0.0;
+  bit access_pending = 1'b0;
+  logic [7:0] access_address;
+  bit access_write;
+  logic [31:0] access_data;
+  logic [31:0] access_read_data;
+  bit access_completed;
+  bit access_early = 1'b0;
+
+  // returns completed = 0 when a configuration reset cuts the access
+  task automatic cfg_access(input logic [7:0] address, input bit write, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    wait (!access_pending);
+    access_address = address;
+    access_write = write;
+    access_data = data;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    read_data = access_read_data;
+    completed = access_completed;
+  endtask
+
+  initial begin : register_port_driver
+    int waited;
+    bit is_select;
+    int index;
+    forever begin
+      wait (access_pending);
+      access_completed = 1'b0;
+      access_read_data = 'x;
+      is_select = access_write && access_address == ADDRESS_PROFILE_SELECT;
+      index = int'(access_data[PROFILE_INDEX_BITS-1:0]);
+
+      // the host waits for the port to leave reset and for the last acknowledge to fall
+      @(negedge cfg_clk);
+      while (cfg_rst_n !== 1'b1 || (!access_early && cfg_edges_since_release < DROPPED_EDGES) || cfg_ack !== 1'b0)
+        @(negedge cfg_clk);
+
+      // inputs move a little after the falling edge, where the monitor samples
+      request_cfg_edge = cfg_edge;
+      #(DRIVE_DELAY_NS);
+      cfg_addr = access_address;
+      cfg_write = access_write;
+      cfg_wdata = access_data;
+      cfg_req = 1'b1;
+      last_request_time = $realtime;
+      if (is_select) begin
+        if (!store_known[index])
+          fail($sformatf("bench selects profile %0d, which it never wrote", index));
+        select_in_flight = 1'b1;
+        select_in_flight_profile = store_shadow[index];
+        select_event_index = board.event_open(store_shadow[index], 1'b0, select_tied_next);
+        select_event_generation = board.generation;
+        select_tied_next = 1'b0;
+      end
+
+      // the host is reset with its port, so a configuration reset drops the request at once
+      waited = 0;
+      while (access_pending) begin
+        @(negedge cfg_clk or negedge cfg_rst_n);
+        if (cfg_rst_n !== 1'b1) begin
+          cfg_req = 1'b0;
+          if (is_select && select_event_generation == board.generation)
+            board.event_make_optional(select_event_index);
+          select_in_flight = 1'b0;
+          access_pending = 1'b0;
+        end else if (cfg_ack === 1'b1) begin
+          break;
+        end else if (++waited > CFG_TIMEOUT_CYCLES) begin
+          fail($sformatf("no cfg_ack for the access to %h within %0d cycles", access_address, CFG_TIMEOUT_CYCLES));
+          #(DRIVE_DELAY_NS);
+          cfg_req = 1'b0;
+          select_in_flight = 1'b0;
+          access_pending = 1'b0;
+        end
+      end
+
+      if (access_pending) begin
+        access_read_data = cfg_rdata;
+        #(DRIVE_DELAY_NS);
+        cfg_req = 1'b0;
+        if (is_select && select_event_generation == board.generation)
+          board.event_close(select_event_index);
+        select_in_flight = 1'b0;
+        waited = 0;
+        forever begin
+          @(negedge cfg_clk);
+          if (cfg_rst_n !== 1'b1 || cfg_ack === 1'b0)
+            break;
+          if (++waited > CFG_TIMEOUT_CYCLES) begin
+            fail($sformatf("cfg_ack for the access to %h stays high", access_address));
+            break;
+          end
+        end
+        last_ack_fall_time = $realtime;
+        accesses_done++;
+        access_completed = 1'b1;
+        access_pending = 1'b0;
+      end
+    end
+  end
+
+  task automatic cfg_write_register(logic [7:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit completed;
+    cfg_access(address, 1'b1, data, read_data, completed);
+    if (!completed)
+      fail($sformatf("write to %h was not completed", address));
+  endtask
+
+  task automatic cfg_read_register(logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    cfg_access(address, 1'b0, '0, data, completed);
+    if (!completed)
+      fail($sformatf("read of %h was not completed", address));
+  endtask
+
+  task automatic cfg_read_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    cfg_read_register(address, data);
+    read_checks++;
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read of %s (%h) gave %h, expected %h under mask %h", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_profile(int index, profile_t profile);
+    cfg_write_register(ADDRESS_PROFILE_DATA0, profile[31:0]);
+    cfg_write_register(ADDRESS_PROFILE_DATA1, profile[63:32]);
+    cfg_write_register(ADDRESS_PROFILE_DATA2, 32'(profile[PROFILE_BITS-1:64]));
+    cfg_write_register(ADDRESS_PROFILE_WRITE, 32'(index));
+    store_shadow[index] = profile;
+    store_known[index] = 1'b1;
+  endtask
+
+  task automatic select_profile(int index);
+    cfg_write_register(ADDRESS_PROFILE_SELECT, 32'(index));
+  endtask
+
+  task automatic check_active(profile_t profile, string what);
+    cfg_read_expect(ADDRESS_ACTIVE_DATA0, profile[31:0], '1, {what, ", ACTIVE_DATA0"});
+    cfg_read_expect(ADDRESS_ACTIVE_DATA1, profile[63:32], '1, {what, ", ACTIVE_DATA1"});
+    cfg_read_expect(ADDRESS_ACTIVE_DATA2, 32'(profile[PROFILE_BITS-1:64]), '1, {what, ", ACTIVE_DATA2"});
+  endtask
+
+  task automatic check_status(int profile_valid, int overflow, int flushing, int level, int selected, string what);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    expected = '0;
+    mask = '0;
+    if (profile_valid >= 0) begin
+      expected[STATUS_PROFILE_VALID] = profile_valid[0];
+      mask[STATUS_PROFILE_VALID] = 1'b1;
+    end
+    if (overflow >= 0) begin
+      expected[STATUS_OVERFLOW] = overflow[0];
+      mask[STATUS_OVERFLOW] = 1'b1;
+    end
+    if (flushing >= 0) begin
+      expected[STATUS_FLUSHING] = flushing[0];
+      mask[STATUS_FLUSHING] = 1'b1;
+    end
+    if (level >= 0) begin
+      expected[15:8] = 8'(level);
+      mask[15:8] = '1;
+    end
+    if (selected >= 0) begin
+      expected[22:16] = 7'(selected);
+      mask[22:16] = '1;
+    end
+    cfg_read_expect(ADDRESS_STATUS, expected, mask, {"STATUS, ", what});
+  endtask
+
+  task automatic set_hold(bit value);
+    if (!value && !release_window)
+      hold_model = 1'b0;
+    cfg_write_register(ADDRESS_CONTROL, 32'(value));
+    if (value) begin
+      hold_model = 1'b1;
+      hold_level = 0;
+    end
+  endtask
+
+  // sample driver
+  task automatic send(vector_t data);
+    @(negedge clk);
+    in_valid = 1'b1;
+    in_data = data;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_data = stimulus::garbage();
+    end
+  endtask
+
+  // a count of zero sends until the scenario sets traffic_stop
+  bit traffic_stop = 1'b0;
+
+  task automatic send_stream(int count, int style, int pattern);
+    int accumulator;
+    int burst;
+    accumulator = stimulus::range(0, 2159);
+    burst = 0;
+    for (int i = 0; count == 0 ? !traffic_stop : i < count; ) begin
+      case (pattern)
+        PATTERN_RATE: begin
+          accumulator += 2125;
+          if (accumulator >= 2160) begin
+            accumulator -= 2160;
+            send(stimulus::vector(style));
+            i++;
+          end else begin
+            idle(1);
+          end
+        end
+        PATTERN_GAPS: begin
+          if (burst == 0) begin
+            case (stimulus::range(0, 9))
+              0: idle(stimulus::range(20, 60));
+              1, 2: idle(stimulus::range(4, 12));
+              default: idle(stimulus::range(0, 3));
+            endcase
+            burst = stimulus::range(1, 12);
+          end
+          send(stimulus::vector(style));
+          burst--;
+          i++;
+        end
+        default: begin
+          send(stimulus::vector(style));
+          i++;
+        end
+      endcase
+    end
+    idle(1);
+    traffic_stop = 1'b0;
+  endtask
+
+  // waits until nothing moves, then every accepted vector but the pipeline's last few has left
+  task automatic checkpoint(string where);
+    int depth;
+    idle(1);
+    while (clk_edge - last_input_edge < 120 || clk_edge - last_output_edge < 60)
+      @(negedge clk);
+    if (board.accepted() < 2 * DEPTH_LIMIT)
+      return;
+    depth = board.accepted() - board.out_count;
+    if (pipeline_depth < 0) begin
+      pipeline_depth = depth;
+      if (depth < 1 || depth > DEPTH_LIMIT)
+        fail($sformatf("%s: %0d of %0d accepted vectors are still inside the block", where, depth, board.accepted()));
+    end else if (depth != pipeline_depth) begin
+      fail($sformatf("%s: %0d vectors accepted and %0d delivered, so %0d are missing or repeated", where,
+                     board.accepted(), board.out_count, depth - pipeline_depth));
+    end
+  endtask
+
+  task automatic trail(int style);
+    send_stream(TRAIL_VECTORS, style, PATTERN_EVERY);
+    checkpoint("drain");
+  endtask
+
+  // resets
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(period_ns * stimulus::range(5, 45) / 100.0);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset(int cycles);
+    @(negedge cfg_clk);
+    #(CFG_PERIOD_NS * stimulus::range(5, 45) / 100.0);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    #(CFG_PERIOD_NS / 8.0);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_run();
+    int core_cycles;
+    int cfg_cycles;
+    core_cycles = stimulus::range(6, 20);
+    cfg_cycles = stimulus::range(3, 6);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        #(period_ns / 8.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (cfg_cycles) @(posedge cfg_clk);
+        #(CFG_PERIOD_NS / 8.0);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    cfg_read_expect(ADDRESS_ID, ID_VALUE, '1, "ID after reset");
+  endtask
+
+  task automatic wait_ready_after_reset();
+    cfg_read_expect(ADDRESS_ID, ID_VALUE, '1, "ID after a core reset");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    profile_t profile;
+    int index;
+    int count;
+    real throughput;
+    count = 3000;
+    minimum_vectors = count - 100;
+    start_run();
+    profile = stimulus::profile(1'b0);
+    index = stimulus::range(1, 126);
+    write_profile(index, profile);
+    select_profile(index);
+    check_status(1, 0, 0, 0, index, "after the select");
+
+    // the last vectors wait for the trailing ones, which follow a gap
+    measure_first = 64;
+    measure_last = count - DEPTH_LIMIT - 2;
+    measuring = 1'b1;
+    send_stream(count, STYLE_REALISTIC, PATTERN_EVERY);
+    trail(STYLE_REALISTIC);
+    measuring = 1'b0;
+    check_active(profile, "workload");
+    if (measured_last_vector <= measured_first_vector) begin
+      fail("the workload measured no outputs");
+    end else begin
+      throughput = (measured_last_vector - measured_first_vector) * POSITIONS * 1000.0
+                   / (measured_last_time - measured_first_time);
+      $display("INFO latency from %0d to %0d cycles over vectors %0d to %0d", latency_min, latency_max,
+               measured_first_vector, measured_last_vector);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      $display("FIGURE throughput_msps %0d", int'(throughput));
+    end
+  endtask
+
+  task automatic run_subcarrier_rate();
+    int first;
+    int second;
+    minimum_vectors = 2000;
+    start_run();
+    first = stimulus::range(0, 63);
+    second = stimulus::range(64, 127);
+    write_profile(first, stimulus::profile(1'b0));
+    write_profile(second, stimulus::profile(1'b0));
+    select_profile(first);
+    fork
+      send_stream(2200, STYLE_REALISTIC, PATTERN_RATE);
+      begin
+        repeat (stimulus::range(600, 900)) @(posedge clk);
+        select_profile(second);
+        repeat (stimulus::range(300, 600)) @(posedge clk);
+        check_status(1, 0, 0, -1, second, "at the subcarrier rate");
+        select_profile(first);
+      end
+    join
+    trail(STYLE_REALISTIC);
+  endtask
+
+  task automatic run_random_gaps();
+    int indices[4];
+    minimum_vectors = 1500;
+    start_run();
+    for (int i = 0; i < 4; i++) begin
+      indices[i] = 32 * i + stimulus::range(0, 31);
+      write_profile(indices[i], stimulus::profile(i == 3));
+    end
+    select_profile(indices[0]);
+    fork
+      begin
+        send_stream(600, STYLE_REALISTIC, PATTERN_GAPS);
+        send_stream(300, STYLE_FULL, PATTERN_GAPS);
+        send_stream(700, STYLE_REALISTIC, PATTERN_GAPS);
+      end
+      begin
+        for (int i = 0; i < 6; i++) begin
+          repeat (stimulus::range(100, 500)) @(posedge clk);
+          select_profile(indices[stimulus::range(0, 3)]);
+          check_status(1, 0, -1, -1, -1, "between gaps");
+        end
+      end
+    join
+    checkpoint("after the gaps");
+    check_status(1, 0, 0, 0, -1, "idle after the gaps");
+    trail(STYLE_REALISTIC);
+  endtask
+
+  // a vector in each cycle around the one in which the buffer runs empty
+  task automatic run_empty_edge();
+    int index;
+    minimum_vectors = 500;
+    start_run();
+    index = stimulus::range(0, 127);
+    write_profile(index, stimulus::profile(1'b0));
+    select_profile(index);
+    send_stream(30, STYLE_REALISTIC, PATTERN_EVERY);
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++)
+      for (int burst = 1; burst <= 4; burst++)
+        for (int gap = 0; gap <= 6; gap++)
+          for (int round = 0; round < 2; round++) begin
+            for (int i = 0; i < burst; i++)
+              send(stimulus::vector(STYLE_REALISTIC));
+            idle(gap + 1);
+          end
+    checkpoint("burst and gap sweep");
+
+    // after a hold the buffer drains; one vector lands at every offset around the last read
+    for (int offset = 0; offset < 56; offset++) begin
+      set_hold(1'b1);
+      for (int i = 0; i < 3; i++)
+        send(stimulus::vector(STYLE_REALISTIC));
+      idle(1);
+      fork
+        set_hold(1'b0);
+        begin
+          wait (cfg_req === 1'b1);
+          repeat (offset) @(posedge clk);
+          send(stimulus::vector(STYLE_REALISTIC));
+          idle(1);
+        end
+      join
+      idle(stimulus::range(0, 2));
+      send_stream(stimulus::range(1, 3), STYLE_REALISTIC, PATTERN_EVERY);
+      idle(6);
+    end
+    trail(STYLE_REALISTIC);
+  endtask
+
+  task automatic run_overflow();
+    int first;
+    int second;
+    int extra;
+    minimum_vectors = 300;
+    start_run();
+    first = stimulus::range(0, 63);
+    second = stimulus::range(64, 127);
+    write_profile(first, stimulus::profile(1'b0));
+    write_profile(second, stimulus::profile(1'b0));
+    select_profile(first);
+    measure_first = 10;
+    measure_last = 60 - DEPTH_LIMIT - 2;
+    measuring = 1'b1;
+    send_stream(60, STYLE_REALISTIC, PATTERN_EVERY);
+    checkpoint("before the hold");
+    measuring = 1'b0;
+
+    // fill past the depth while held
+    extra = stimulus::range(3, 9);
+    set_hold(1'b1);
+    send_stream(BUFFER_DEPTH + extra, STYLE_REALISTIC, PATTERN_EVERY);
+    idle(4);
+    if (dropped_vectors != extra)
+      fail($sformatf("bench dropped %0d vectors, expected %0d", dropped_vectors, extra));
+    check_status(1, 1, 0, BUFFER_DEPTH, first, "full and held");
+    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h1);
+    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after a clear write without bit 1");
+    cfg_read_expect(ADDRESS_STATUS_CLEAR, 32'h0, '1, "STATUS_CLEAR");
+    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after clearing the overflow");
+    send_stream(2, STYLE_REALISTIC, PATTERN_EVERY);
+    idle(4);
+    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after two more vectors");
+    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'hFFFF_FFFF);
+    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after the second clear");
+
+    // a clear while vectors are still dropped leaves the bit set
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
+      begin
+        cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+        traffic_stop = 1'b1;
+      end
+    join
+    idle(4);
+    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after a clear among drops");
+    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after the third clear");
+    select_profile(second);
+    set_hold(1'b0);
+    idle(BUFFER_DEPTH + 40);
+    check_status(1, 0, 0, 0, second, "drained");
+    checkpoint("after the overflow");
+
+    // exactly full is no overflow
+    set_hold(1'b1);
+    send_stream(BUFFER_DEPTH, STYLE_FULL, PATTERN_EVERY);
+    idle(4);
+    check_status(1, 0, 0, BUFFER_DEPTH, -1, "exactly full");
+
+    // Released while vectors keep arriving, the full buffer drops every vector written up to and in the
+    // cycle of the first read. That read is found from the first result, which leaves a fixed number of
+    // cycles after it, and the vectors in question wait undecided until then.
+    if (latency_min != latency_max)
+      fail($sformatf("latency of steady traffic varies from %0d to %0d cycles", latency_min, latency_max));
+    release_offset = latency_min - 2 - pipeline_depth;
+    release_window = 1'b1;
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
+      begin
+        set_hold(1'b0);
+        wait (!release_window);
+        repeat (20) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint("after the release among arrivals");
+    check_status(1, 1, 0, 0, -1, "after the release among arrivals");
+    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+    check_status(1, 0, 0, 0, -1, "drained again");
+    trail(STYLE_REALISTIC);
+    if (dropped_vectors <= extra + 2)
+      fail($sformatf("bench dropped only %0d vectors in all", dropped_vectors));
+  endtask
+
+  task automatic run_profile_switch();
+    int indices[6];
+    profile_t profiles[6];
+    profile_t active;
+    logic [7:0] unmapped[5] = '{8'h34, 8'h40, 8'h80, 8'hFC, 8'h02};
+    int chosen;
+    minimum_vectors = 1200;
+    start_run();
+
+    // register access
+    cfg_read_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after reset");
+    check_status(0, 0, 0, 0, -1, "after reset");
+    check_active('0, "after reset");
+    cfg_write_register(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    cfg_read_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL with hold clear");
+    cfg_write_register(ADDRESS_PROFILE_DATA0, 32'hA5C3_0F69);
+    cfg_write_register(ADDRESS_PROFILE_DATA1, 32'h5A3C_F096);
+    cfg_write_register(ADDRESS_PROFILE_DATA2, 32'hFFFF_FFFF);
+    cfg_read_expect(ADDRESS_PROFILE_DATA0, 32'hA5C3_0F69, '1, "PROFILE_DATA0");
+    cfg_read_expect(ADDRESS_PROFILE_DATA1, 32'h5A3C_F096, '1, "PROFILE_DATA1");
+    cfg_read_expect(ADDRESS_PROFILE_DATA2, 32'h0000_0FFF, '1, "PROFILE_DATA2 and its zero bits");
+    foreach (unmapped[i]) begin
+      cfg_write_register(unmapped[i], stimulus::word());
+      cfg_read_expect(unmapped[i], 32'h0, '1, "an unmapped address");
+    end
+    cfg_read_expect(ADDRESS_PROFILE_DATA0, 32'hA5C3_0F69, '1, "PROFILE_DATA0 after unmapped writes");
+    cfg_read_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after unmapped writes");
+    cfg_read_expect(ADDRESS_PROFILE_WRITE, 32'h0, '1, "PROFILE_WRITE");
+    cfg_read_expect(ADDRESS_PROFILE_READ, 32'h0, '1, "PROFILE_READ");
+
+    // store and read back
+    indices = '{0, 127, 0, 0, 0, 0};
+    for (int i = 2; i < 6; i++)
+      indices[i] = 25 * (i - 1) + stimulus::range(0, 20);
+    for (int i = 0; i < 6; i++) begin
+      profiles[i] = stimulus::profile(i >= 4);
+      write_profile(indices[i], profiles[i]);
+    end
+    for (int i = 5; i >= 0; i--) begin
+      cfg_write_register(ADDRESS_PROFILE_READ, 32'(indices[i]));
+      cfg_read_expect(ADDRESS_PROFILE_DATA0, profiles[i][31:0], '1, "PROFILE_DATA0 after PROFILE_READ");
+      cfg_read_expect(ADDRESS_PROFILE_DATA1, profiles[i][63:32], '1, "PROFILE_DATA1 after PROFILE_READ");
+      cfg_read_expect(ADDRESS_PROFILE_DATA2, 32'(profiles[i][PROFILE_BITS-1:64]), '1, "PROFILE_DATA2 after PROFILE_READ");
+    end
+
+    // selects at random times in steady traffic
+    select_profile(indices[0]);
+    active = profiles[0];
+    cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'(indices[0]), 32'h7F, "PROFILE_SELECT");
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
+      begin
+        for (int i = 0; i < 12; i++) begin
+          repeat (stimulus::range(0, 60)) @(posedge clk);
+          chosen = stimulus::range(0, 5);
+          select_profile(indices[chosen]);
+          active = profiles[chosen];
+        end
+        repeat (40) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint("selects in steady traffic");
+    check_active(active, "after steady traffic");
+
+    // a select in a stall loads only at the next enabled cycle
+    chosen = 2;
+    if (profiles[chosen] == active)
+      chosen = 3;
+    select_profile(indices[chosen]);
+    check_active(active, "select during a stall, before traffic resumes");
+    check_status(1, 0, 0, 0, indices[chosen], "select during a stall");
+    cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'(indices[chosen]), 32'h7F, "PROFILE_SELECT during a stall");
+    send_stream(60, STYLE_REALISTIC, PATTERN_EVERY);
+    checkpoint("after the stall select");
+    active = profiles[chosen];
+    check_active(active, "after the stall select");
+
+    // two selects in one stall: the later wins
+    select_profile(indices[4]);
+    select_tied_next = 1'b1;
+    select_profile(indices[5]);
+    check_active(active, "two selects during a stall");
+    active = profiles[5];
+    send_stream(60, STYLE_FULL, PATTERN_EVERY);
+    checkpoint("after two stall selects");
+    check_active(active, "after two stall selects");
+
+    // selects while held
+    set_hold(1'b1);
+    send_stream(20, STYLE_REALISTIC, PATTERN_EVERY);
+    select_profile(indices[1]);
+    check_active(active, "select during hold");
+    send_stream(10, STYLE_REALISTIC, PATTERN_GAPS);
+    set_hold(1'b0);
+    active = profiles[1];
+    idle(80);
+    check_active(active, "after the hold");
+    checkpoint("after the hold");
+
+    // a select in the stall after bursts of every length, so the boundary falls at every pipeline depth
+    for (int burst = 1; burst <= DEPTH_LIMIT + 2; burst++) begin
+      send_stream(burst, STYLE_REALISTIC, PATTERN_EVERY);
+      idle(stimulus::range(2, 8));
+      chosen = (chosen + 1 + stimulus::range(0, 4)) % 6;
+      select_profile(indices[chosen]);
+      active = profiles[chosen];
+    end
+    send_stream(DEPTH_LIMIT + 2, STYLE_REALISTIC, PATTERN_EVERY);
+    checkpoint("selects after bursts");
+    check_active(active, "after selects after bursts");
+
+    // selects among stalls at random phases
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_GAPS);
+      begin
+        for (int i = 0; i < 10; i++) begin
+          repeat (stimulus::range(0, 120)) @(posedge clk);
+          chosen = stimulus::range(0, 5);
+          select_profile(indices[chosen]);
+          active = profiles[chosen];
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    send_stream(20, STYLE_REALISTIC, PATTERN_EVERY);
+    checkpoint("selects among stalls");
+    check_active(active, "after selects among stalls");
+
+    // rewriting the active entry leaves profile_q alone until it is selected again
+    chosen = find_chosen(profiles, active);
+    profiles[chosen] = stimulus::profile(1'b0);
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
+      begin
+        write_profile(indices[chosen], profiles[chosen]);
+        check_active(active, "after rewriting the active entry");
+        select_profile(indices[chosen]);
+        active = profiles[chosen];
+        repeat (60) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint("after rewriting the active entry");
+    check_active(active, "after selecting the rewritten entry");
+    trail(STYLE_REALISTIC);
+  endtask
+
+  function automatic int find_chosen(profile_t profiles[6], profile_t active);
+    for (int i = 0; i < 6; i++)
+      if (profiles[i] == active)
+        return i;
+    return 0;
+  endfunction
+
+  task automatic send_impulses(int amplitude_seed);
+    int amplitudes[4] = '{100, -128, 127, -77};
+    int count;
+    vector_t vector;
+    count = amplitude_seed;
+    for (int polarization = 0; polarization < POLARIZATIONS; polarization++)
+      for (int component = 0; component < 2; component++)
+        for (int p = 0; p < POSITIONS; p++) begin
+          vector = '0;
+          vector = reference::set_sample(vector, p, polarization, component, amplitudes[count % 4]);
+          count++;
+          send(vector);
+          send('0);
+          send('0);
+        end
+    idle(1);
+  endtask
+
+  task automatic run_impulse();
+    int taps_real[4] = '{23, -11, 7, -5};
+    int taps_imaginary[4] = '{-9, 13, -6, 4};
+    int smooth[3] = '{29, 17, 9};
+    int taps_real_second[4] = '{-27, 14, -10, 3};
+    int taps_imaginary_second[4] = '{5, -12, 15, -8};
+    int smooth_second[3] = '{40, 6, 21};
+    profile_t first;
+    profile_t second;
+    minimum_vectors = 2 * 3 * 4 * POSITIONS;
+    start_run();
+    first = reference::make_profile(taps_real, taps_imaginary, smooth, 480);
+    second = reference::make_profile(taps_real_second, taps_imaginary_second, smooth_second, -300);
+    write_profile(11, first);
+    write_profile(96, second);
+    select_profile(11);
+    send('0);
+    send_impulses(0);
+    trail(STYLE_ZERO);
+    select_profile(96);
+    send_impulses(1);
+    trail(STYLE_ZERO);
+  endtask
+
+  task automatic run_core_reset();
+    int first;
+    int second;
+    profile_t profile_first;
+    profile_t profile_second;
+    logic [31:0] data;
+    bit completed;
+    minimum_vectors = 600;
+    start_run();
+    first = stimulus::range(0, 63);
+    second = stimulus::range(64, 127);
+    profile_first = stimulus::profile(1'b0);
+    profile_second = stimulus::profile(1'b0);
+    write_profile(first, profile_first);
+    write_profile(second, profile_second);
+    cfg_write_register(ADDRESS_PROFILE_DATA0, 32'h1234_5678);
+    select_profile(first);
+
+    for (int trial = 0; trial < 3; trial++) begin
+      if (trial == 1) begin
+        set_hold(1'b1);
+        send_stream(30, STYLE_REALISTIC, PATTERN_EVERY);
+      end
+      fork
+        // traffic runs on through the reset, including the dropped edges after it
+        send_stream(0, STYLE_REALISTIC, trial == 2 ? PATTERN_GAPS : PATTERN_EVERY);
+        begin
+          repeat (stimulus::range(100, 200)) @(posedge clk);
+          // an access raised during the reset, in the first cycle after it, and just before it
+          fork
+            begin
+              if (trial == 2)
+                repeat (stimulus::range(0, 30)) @(posedge clk);
+              core_reset(stimulus::range(16, 40));
+            end
+            begin
+              if (trial == 0)
+                wait (rst_n === 1'b0);
+              if (trial == 1) begin
+                wait (rst_n === 1'b0);
+                wait (rst_n === 1'b1);
+              end
+              cfg_access(trial == 2 ? ADDRESS_PROFILE_DATA0 : ADDRESS_ID, 1'b0, '0, data, completed);
+              read_checks++;
+              if (!completed || data !== (trial == 2 ? 32'h1234_5678 : ID_VALUE))
+                fail($sformatf("read across the core reset gave %h", data));
+            end
+          join
+          check_status(0, 0, 0, -1, 0, "after the core reset");
+          cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'h0, '1, "PROFILE_SELECT after the core reset");
+          check_active('0, "after the core reset");
+          cfg_read_expect(ADDRESS_PROFILE_DATA0, 32'h1234_5678, '1, "staging, which a core reset keeps");
+          cfg_read_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after the core reset");
+          select_profile(trial == 1 ? first : second);
+          check_status(1, 0, -1, -1, trial == 1 ? first : second, "after the select that follows the reset");
+          repeat (100) @(posedge clk);
+          traffic_stop = 1'b1;
+        end
+      join
+      checkpoint("after the core reset");
+      check_status(1, 0, 0, 0, -1, "idle after the core reset");
+      check_active(trial == 1 ? profile_first : profile_second, "after the core reset and select");
+    end
+
+    // a vector at the last dropped edge and one at the first accepted edge
+    core_reset(4);
+    while (edges_since_release < DROPPED_EDGES - 2)
+      @(negedge clk);
+    send(stimulus::vector(STYLE_FULL));
+    send(stimulus::vector(STYLE_FULL));
+    idle(1);
+    if (board.accepted() != 1)
+      fail($sformatf("the bench's edge count is off: %0d vectors accepted around the release", board.accepted()));
+    select_profile(first);
+    send_stream(100, STYLE_REALISTIC, PATTERN_EVERY);
+    trail(STYLE_REALISTIC);
+
+    // the flush must clear what full-scale traffic left in the tiles before a profile is selected
+    send_stream(60, STYLE_FULL, PATTERN_EVERY);
+    idle(stimulus::range(0, 10));
+    core_reset(stimulus::range(3, 10));
+    wait_ready_after_reset();
+    select_profile(second);
+    send_stream(100, STYLE_FULL, PATTERN_GAPS);
+    trail(STYLE_REALISTIC);
+  endtask
+
+  task automatic run_cfg_reset();
+    int first;
+    int second;
+    profile_t profile_first;
+    profile_t profile_second;
+    profile_t active;
+    logic [31:0] data;
+    logic [31:0] marker;
+    bit completed;
+    bit early;
+    int kind;
+    minimum_vectors = 2000;
+    start_run();
+    first = stimulus::range(0, 63);
+    second = stimulus::range(64, 127);
+    profile_first = stimulus::profile(1'b0);
+    profile_second = stimulus::profile(1'b0);
+    write_profile(first, profile_first);
+    write_profile(second, profile_second);
+    select_profile(first);
+    active = profile_first;
+    fork
+      send_stream(0, STYLE_REALISTIC, PATTERN_RATE);
+      begin
+        // a configuration reset with no access in flight
+        repeat (200) @(posedge clk);
+        cfg_reset(stimulus::range(1, 4));
+        cfg_read_expect(ADDRESS_ID, ID_VALUE, '1, "ID in the first accepted cycle");
+        if (request_cfg_edge != cfg_rise_edge + DROPPED_EDGES)
+          fail($sformatf("bench raised the request after edge %0d, not edge %0d after the configuration reset",
+                         request_cfg_edge - cfg_rise_edge, DROPPED_EDGES));
+
+        // cut accesses of every kind at several offsets
+        for (int trial = 0; trial < 10; trial++) begin
+          kind = trial % 5;
+          marker = stimulus::word();
+          cfg_write_register(ADDRESS_PROFILE_DATA1, marker);
+          fork
+            case (kind)
+              0: cfg_access(ADDRESS_ID, 1'b0, '0, data, completed);
+              1: cfg_access(ADDRESS_PROFILE_DATA0, 1'b1, stimulus::word(), data, completed);
+              2: cfg_access(ADDRESS_STATUS, 1'b0, '0, data, completed);
+              3: cfg_access(ADDRESS_PROFILE_SELECT, 1'b1, 32'(active == profile_first ? first : second), data, completed);
+              default: cfg_access(ADDRESS_PROFILE_SELECT, 1'b1, 32'(active == profile_first ? second : first), data, completed);
+            endcase
+            begin
+              wait (cfg_req === 1'b1);
+              repeat (trial) @(posedge cfg_clk);
+              cfg_reset(stimulus::range(1, 4));
+            end
+          join
+
+          // the next request rises in the first cycle after the reset, or just before the first accepted edge
+          early = (trial % 2) == 1;
+          access_early = early;
+          cfg_read_expect(ADDRESS_PROFILE_DATA1, marker, '1, "staging after a configuration reset");
+          access_early = 1'b0;
+
+          // an early request waits only for the cut access's acknowledge to fall
+          if (early ? request_cfg_edge >= cfg_rise_edge + DROPPED_EDGES : request_cfg_edge != cfg_rise_edge + DROPPED_EDGES)
+            fail($sformatf("bench raised the request after edge %0d after the configuration reset",
+                           request_cfg_edge - cfg_rise_edge));
+          if (kind == 4) begin
+            // the host repeats an access that a reset cut
+            active = active == profile_first ? profile_second : profile_first;
+            select_profile(active == profile_first ? first : second);
+          end
+          repeat (stimulus::range(20, 120)) @(posedge clk);
+        end
+        repeat (100) @(posedge clk);
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint("after the configuration resets");
+    check_active(active, "after the configuration resets");
+    trail(STYLE_REALISTIC);
+  endtask
+
+  // a core reset at every cycle offset across a read and across a write
+  task automatic run_reset_offsets();
+    int index;
+    real duration_ns;
+    int duration;
+    int offset;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] marker;
+    bit completed;
+    int served_after_count;
+    minimum_vectors = 100;
+    start_run();
+    index = stimulus::range(0, 127);
+    write_profile(index, stimulus::profile(1'b0));
+
+    cfg_read_register(ADDRESS_ID, data);
+    duration_ns = last_ack_fall_time - last_request_time;
+    duration = int'(duration_ns / period_ns) + 1;
+    $display("INFO a read takes %0d core cycles from request to acknowledge low", duration);
+    served_after_count = 0;
+
+    marker = stimulus::word() | 32'h1;
+    cfg_write_register(ADDRESS_PROFILE_DATA1, marker);
+
+    // kinds: ID read, staging read, staging write, CONTROL write that the reset clears
+    for (int kind = 0; kind < 4; kind++)
+      for (offset = -8; offset <= duration + 4; offset++) begin
+        value = stimulus::word() | 32'h1;
+        fork
+          begin
+            if (offset < 0)
+              repeat (-offset) @(posedge clk);
+            case (kind)
+              0: cfg_access(ADDRESS_ID, 1'b0, '0, data, completed);
+              1: cfg_access(ADDRESS_PROFILE_DATA1, 1'b0, '0, data, completed);
+              2: cfg_access(ADDRESS_PROFILE_DATA0, 1'b1, value, data, completed);
+              default: cfg_access(ADDRESS_CONTROL, 1'b1, 32'h1, data, completed);
+            endcase
+          end
+          begin
+            if (offset >= 0) begin
+              wait (cfg_req === 1'b1);
+              repeat (offset) @(posedge clk);
+            end
+            core_reset(3);
+          end
+        join
+        if (!completed)
+          fail($sformatf("access of kind %0d at offset %0d did not complete", kind, offset));
+        read_checks++;
+        case (kind)
+          0: if (data !== ID_VALUE)
+               fail($sformatf("core reset at offset %0d: ID read gave %h", offset, data));
+          1: if (data !== marker)
+               fail($sformatf("core reset at offset %0d: staging read gave %h, expected %h", offset, data, marker));
+          2: cfg_read_expect(ADDRESS_PROFILE_DATA0, value, '1, $sformatf("staging written across a core reset at offset %0d", offset));
+          default: begin
+            cfg_read_register(ADDRESS_CONTROL, data);
+            served_after_count += data === 32'h1;
+            if (data !== 32'h1 && data !== 32'h0)
+              fail($sformatf("core reset at offset %0d: CONTROL reads %h after writing 1", offset, data));
+            cfg_write_register(ADDRESS_CONTROL, 32'h0);
+          end
+        endcase
+      end
+    $display("INFO %0d of the CONTROL writes took effect after the core reset", served_after_count);
+    check_status(0, 0, 0, 0, 0, "after the offset sweep");
+
+    select_profile(index);
+    send_stream(150, STYLE_REALISTIC, PATTERN_EVERY);
+    trail(STYLE_REALISTIC);
+  endtask
+
+  // large amplitudes, rails and rounding ties
+  task automatic run_saturation();
+    int taps_real[4] = '{16, 0, 0, 0};
+    int taps_imaginary[4] = '{0, 0, 0, 0};
+    int smooth[3] = '{32, 0, 0};
+    profile_t tie;
+    vector_t vector;
+    int filtered[2][2];
+    longint steady_phase;
+    longint sums[2];
+    bit positive;
+    bit negative;
+    int found_positive;
+    int found_negative;
+    minimum_vectors = 350;
+    start_run();
+    tie = reference::make_profile(taps_real, taps_imaginary, smooth, -512);
+    write_profile(7, stimulus::profile(1'b1));
+    write_profile(8, tie);
+    for (int i = 0; i < 3; i++)
+      write_profile(9 + i, stimulus::profile(1'b1));
+
+    // full scale under large profiles
+    select_profile(7);
+    send_stream(120, STYLE_FULL, PATTERN_EVERY);
+    send_stream(60, STYLE_RAILS, PATTERN_GAPS);
+    for (int i = 0; i < 3; i++) begin
+      select_profile(9 + i);
+      send_stream(60, i == 1 ? STYLE_RAILS : STYLE_FULL, PATTERN_EVERY);
+    end
+    checkpoint("full scale");
+
+    // constant vectors whose rotation lands on a tie of both signs
+    select_profile(8);
+    found_positive = 0;
+    found_negative = 0;
+    for (int attempt = 0; attempt < 200000 && (found_positive < 4 || found_negative < 4); attempt++) begin
+      for (int polarization = 0; polarization < POLARIZATIONS; polarization++)
+        for (int component = 0; component < 2; component++)
+          filtered[polarization][component] = 8 * stimulus::range(-8, 7);
+      steady_phase = reference::power(filtered) * 32 * -512;
+      positive = 1'b0;
+      negative = 1'b0;
+      for (int polarization = 0; polarization < POLARIZATIONS; polarization++) begin
+        reference::rotation(steady_phase, filtered[polarization][0], filtered[polarization][1], sums[0], sums[1]);
+        for (int part = 0; part < 2; part++)
+          if ((sums[part] & ((longint'(1) <<< PHASE_SHIFT) - 1)) == longint'(1) <<< (PHASE_SHIFT - 1)
+              && reference::requantize(sums[part], PHASE_SHIFT) >= -128 && reference::requantize(sums[part], PHASE_SHIFT) <= 127) begin
+            positive |= sums[part] > 0;
+            negative |= sums[part] < 0;
+          end
+      end
+      if ((positive && found_positive < 4) || (negative && found_negative < 4)) begin
+        found_positive += positive;
+        found_negative += negative;
+
+        // a tap of one half maps 2y back to y
+        vector = '0;
+        for (int p = 0; p < POSITIONS; p++)
+          for (int polarization = 0; polarization < POLARIZATIONS; polarization++)
+            for (int component = 0; component < 2; component++)
+              vector = reference::set_sample(vector, p, polarization, component, 2 * filtered[polarization][component]);
+        send(vector);
+        send(vector);
+        send(vector);
+        send('0);
+      end
+    end
+    if (found_positive < 4 || found_negative < 4)
+      fail("the search found too few samples that round a tie in the rotation");
+    idle(1);
+    trail(STYLE_FULL);
+
+    if (board.events_seen.filter_tie_positive == 0 || board.events_seen.filter_tie_negative == 0
+        || board.events_seen.filter_saturation_high == 0 || board.events_seen.filter_saturation_low == 0
+        || board.events_seen.rotation_tie_positive == 0 || board.events_seen.rotation_tie_negative == 0
+        || board.events_seen.rotation_saturation_high == 0 || board.events_seen.rotation_saturation_low == 0)
+      fail("the checked vectors missed a tie or a saturation of some sign");
+    $display("INFO filter ties %0d/%0d, saturations %0d/%0d; rotation ties %0d/%0d, saturations %0d/%0d (positive/negative)",
+             board.events_seen.filter_tie_positive, board.events_seen.filter_tie_negative,
+             board.events_seen.filter_saturation_high, board.events_seen.filter_saturation_low,
+             board.events_seen.rotation_tie_positive, board.events_seen.rotation_tie_negative,
+             board.events_seen.rotation_saturation_high, board.events_seen.rotation_saturation_low);
+  endtask
+
+  // the model's case files
+  string case_folder = POSITIONS_PER_TILE == 1 ? "tests/cases/one_position" : "tests/cases";
+  logic [31:0] case_lengths[0:4];
+  profile_t case_workload_profiles[0:1];
+  profile_t case_impulse_profile[0:0];
+  profile_t case_saturation_profile[0:0];
+  vector_t case_workload_in[0:CASE_LIMIT-1];
+  vector_t case_workload_out[0:CASE_LIMIT-1];
+  vector_t case_workload_b_out[0:CASE_LIMIT-1];
+  vector_t case_workload_switch_out[0:2*CASE_LIMIT-1];
+  vector_t case_overflow_out[0:CASE_LIMIT-1];
+  vector_t case_impulse_in[0:CASE_LIMIT-1];
+  vector_t case_impulse_out[0:CASE_LIMIT-1];
+  vector_t case_saturation_in[0:CASE_LIMIT-1];
+  vector_t case_saturation_out[0:CASE_LIMIT-1];
+
+  function automatic bit read_case(string name);
+    int handle;
+    string path;
+    path = {case_folder, "/", name};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"model file ", path, " is missing"});
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_cases();
+    bit present;
+    present = 1'b1;
+    present &= read_case("lengths.hex");
+    present &= read_case("workload_profile.hex");
+    present &= read_case("workload_in.hex");
+    present &= read_case("workload_out.hex");
+    present &= read_case("workload_b_out.hex");
+    present &= read_case("workload_switch_out.hex");
+    present &= read_case("overflow_out.hex");
+    present &= read_case("impulse_profile.hex");
+    present &= read_case("impulse_in.hex");
+    present &= read_case("impulse_out.hex");
+    present &= read_case("saturation_profile.hex");
+    present &= read_case("saturation_in.hex");
+    present &= read_case("saturation_out.hex");
+    if (!present)
+      return 1'b0;
+    $readmemh({case_folder, "/lengths.hex"}, case_lengths);
+    $readmemh({case_folder, "/workload_profile.hex"}, case_workload_profiles);
+    $readmemh({case_folder, "/workload_in.hex"}, case_workload_in);
+    $readmemh({case_folder, "/workload_out.hex"}, case_workload_out);
+    $readmemh({case_folder, "/workload_b_out.hex"}, case_workload_b_out);
+    $readmemh({case_folder, "/workload_switch_out.hex"}, case_workload_switch_out);
+    $readmemh({case_folder, "/overflow_out.hex"}, case_overflow_out);
+    $readmemh({case_folder, "/impulse_profile.hex"}, case_impulse_profile);
+    $readmemh({case_folder, "/impulse_in.hex"}, case_impulse_in);
+    $readmemh({case_folder, "/impulse_out.hex"}, case_impulse_out);
+    $readmemh({case_folder, "/saturation_profile.hex"}, case_saturation_profile);
+    $readmemh({case_folder, "/saturation_in.hex"}, case_saturation_in);
+    $readmemh({case_folder, "/saturation_out.hex"}, case_saturation_out);
+    for (int i = 0; i < 3; i++)
+      if (case_lengths[i] < 2 || case_lengths[i] > CASE_LIMIT) begin
+        fail($sformatf("model file lengths.hex gives an unusable length %0d", case_lengths[i]));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // the bench's own arithmetic against the model's expected results, before any simulation
+  function automatic void compare_reference(string name, vector_t inputs[$], profile_t profile_of[$], vector_t expected[$]);
+    vector_t vectors[3];
+    profile_t profiles[3];
+    events_t events;
+    vector_t value;
+    int differences;
+    differences = 0;
+    for (int v = 0; v < inputs.size(); v++) begin
+      vectors[0] = v == 0 ? vector_t'('0) : inputs[v-1];
+      vectors[1] = inputs[v];
+      vectors[2] = v + 1 < inputs.size() ? inputs[v+1] : vector_t'('0);
+      profiles[0] = v == 0 ? profile_of[0] : profile_of[v-1];
+      profiles[1] = profile_of[v];
+      profiles[2] = v + 1 < inputs.size() ? profile_of[v+1] : profile_of[v];
+      value = reference::result(vectors, profiles, events);
+      file_checks++;
+      if (value != expected[v]) begin
+        differences++;
+        if (differences <= 3)
+          fail($sformatf("bench arithmetic and model file %s differ at vector %0d: %s", name, v, reference::describe(expected[v], value)));
+      end
+    end
+  endfunction
+
+  function automatic void compare_all_references();
+    vector_t inputs[$];
+    profile_t profile_of[$];
+    vector_t expected[$];
+    int count;
+    int first_dropped;
+    int dropped;
+
+    count = case_lengths[0];
+    for (int v = 0; v < count; v++) begin
+      inputs.push_back(case_workload_in[v]);
+      profile_of.push_back(case_workload_profiles[0]);
+      expected.push_back(case_workload_out[v]);
+    end
+    compare_reference("workload_out.hex", inputs, profile_of, expected);
+    for (int v = 0; v < count; v++) begin
+      profile_of[v] = case_workload_profiles[1];
+      expected[v] = case_workload_b_out[v];
+    end
+    compare_reference("workload_b_out.hex", inputs, profile_of, expected);
+
+    // each switch boundary changes the results of two vectors
+    for (int boundary = 1; boundary < count; boundary += 7) begin
+      for (int v = 0; v < count; v++) begin
+        profile_of[v] = case_workload_profiles[v < boundary ? 0 : 1];
+        expected[v] = v < boundary - 1 ? case_workload_out[v] : v > boundary ? case_workload_b_out[v]
+                    : case_workload_switch_out[2*(boundary - 1) + v - (boundary - 1)];
+      end
+      compare_reference("workload_switch_out.hex", inputs, profile_of, expected);
+    end
+
+    first_dropped = case_lengths[3];
+    dropped = case_lengths[4];
+    inputs.delete();
+    profile_of.delete();
+    expected.delete();
+    for (int v = 0; v < count; v++)
+      if (v < first_dropped || v >= first_dropped + dropped) begin
+        inputs.push_back(case_workload_in[v]);
+        profile_of.push_back(case_workload_profiles[0]);
+        expected.push_back(case_overflow_out[inputs.size() - 1]);
+      end
+    compare_reference("overflow_out.hex", inputs, profile_of, expected);
+
+    inputs.delete();
+    profile_of.delete();
+    expected.delete();
+    for (int v = 0; v < case_lengths[1]; v++) begin
+      inputs.push_back(case_impulse_in[v]);
+      profile_of.push_back(case_impulse_profile[0]);
+      expected.push_back(case_impulse_out[v]);
+    end
+    compare_reference("impulse_out.hex", inputs, profile_of, expected);
+
+    inputs.delete();
+    profile_of.delete();
+    expected.delete();
+    for (int v = 0; v < case_lengths[2]; v++) begin
+      inputs.push_back(case_saturation_in[v]);
+      profile_of.push_back(case_saturation_profile[0]);
+      expected.push_back(case_saturation_out[v]);
+    end
+    compare_reference("saturation_out.hex", inputs, profile_of, expected);
+  endfunction
+
+  task automatic replay_case(vector_t inputs[$], vector_t expected[$], int pattern);
+    file_expected = expected;
+    file_mode = 1;
+    for (int v = 0; v < inputs.size(); v++) begin
+      send(inputs[v]);
+      if (pattern == PATTERN_GAPS && stimulus::range(0, 5) == 0)
+        idle(stimulus::range(1, 30));
+    end
+    trail(STYLE_ZERO);
+    if (board.out_count < expected.size())
+      fail($sformatf("only %0d of %0d case results were delivered", board.out_count, expected.size()));
+    file_mode = 0;
+  endtask
+
+  task automatic run_model_cases();
+    vector_t inputs[$];
+    vector_t expected[$];
+    int count;
+    int first_dropped;
+    int dropped;
+    if (!load_cases()) begin
+      finish_run();
+      return;
+    end
+    compare_all_references();
+    count = case_lengths[0];
+    first_dropped = case_lengths[3];
+    dropped = case_lengths[4];
+    minimum_vectors = 3 * count - dropped + case_lengths[1] + case_lengths[2];
+    start_run();
+    write_profile(10, case_workload_profiles[0]);
+    write_profile(20, case_workload_profiles[1]);
+    write_profile(30, case_impulse_profile[0]);
+    write_profile(40, case_saturation_profile[0]);
+
+    // workload under profile A, with stalls
+    select_profile(10);
+    for (int v = 0; v < count; v++) begin
+      inputs.push_back(case_workload_in[v]);
+      expected.push_back(case_workload_out[v]);
+    end
+    replay_case(inputs, expected, PATTERN_GAPS);
+
+    // one switch to profile B somewhere in the stream
+    core_reset(5);
+    wait_ready_after_reset();
+    select_profile(10);
+    file_other.delete();
+    file_switch.delete();
+    for (int v = 0; v < count; v++)
+      file_other.push_back(case_workload_b_out[v]);
+    for (int i = 0; i < 2 * (count - 1); i++)
+      file_switch.push_back(case_workload_switch_out[i]);
+    file_expected = expected;
+    file_mode = 2;
+    fork
+      for (int v = 0; v < count; v++)
+        send(case_workload_in[v]);
+      begin
+        repeat (stimulus::range(count / 4, count / 2)) @(posedge clk);
+        select_profile(20);
+      end
+    join
+    idle(1);
+    trail(STYLE_ZERO);
+    if (!file_switched)
+      fail("the switch case never reached profile B");
+    file_mode = 0;
+
+    // overflow drops the named vectors while held
+    core_reset(5);
+    wait_ready_after_reset();
+    select_profile(10);
+    set_hold(1'b1);
+    expected.delete();
+    for (int v = 0; v < count - dropped; v++)
+      expected.push_back(case_overflow_out[v]);
+    file_expected = expected;
+    file_mode = 1;
+    for (int v = 0; v < first_dropped + dropped; v++)
+      send(case_workload_in[v]);
+    idle(4);
+    check_status(1, 1, 0, BUFFER_DEPTH, 10, "model overflow case");
+    set_hold(1'b0);
+    for (int v = first_dropped + dropped; v < count; v++)
+      send(case_workload_in[v]);
+    idle(1);
+    trail(STYLE_ZERO);
+    file_mode = 0;
+
+    // impulses
+    core_reset(5);
+    wait_ready_after_reset();
+    select_profile(30);
+    inputs.delete();
+    expected.delete();
+    for (int v = 0; v < case_lengths[1]; v++) begin
+      inputs.push_back(case_impulse_in[v]);
+      expected.push_back(case_impulse_out[v]);
+    end
+    replay_case(inputs, expected, PATTERN_EVERY);
+
+    // saturation
+    core_reset(5);
+    wait_ready_after_reset();
+    select_profile(40);
+    inputs.delete();
+    expected.delete();
+    for (int v = 0; v < case_lengths[2]; v++) begin
+      inputs.push_back(case_saturation_in[v]);
+      expected.push_back(case_saturation_out[v]);
+    end
+    replay_case(inputs, expected, PATTERN_GAPS);
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    stimulus::seed(seed);
+    for (int i = 0; i < PROFILE_COUNT; i++)
+      store_known[i] = 1'b0;
+    $display("INFO run %s, seed %0d, clk period %0.4f ns, %0d positions", test_name, seed, period_ns, POSITIONS);
+
+    case (test_name)
+      "reset_offsets": watchdog_ns = 200000.0;
+      "empty_edge", "profile_switch", "cfg_reset", "core_reset": watchdog_ns = 50000.0;
+      default: watchdog_ns = 30000.0;
+    endcase
+
+    case (test_name)
+      "workload": run_workload();
+      "subcarrier_rate": run_subcarrier_rate();
+      "random_gaps": run_random_gaps();
+      "empty_edge": run_empty_edge();
+      "overflow": run_overflow();
+      "profile_switch": run_profile_switch();
+      "impulse": run_impulse();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "reset_offsets": run_reset_offsets();
+      "saturation": run_saturation();
+      "model_cases": run_model_cases();
+      default: fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
