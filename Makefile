@@ -4,8 +4,19 @@ NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci tile synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile check-floorplan early-tile clean-tile FORCE
-all: tile
+.PHONY: all ci ci-steps tile synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile check-floorplan early-tile \
+    check-route-tile clean-tile FORCE
+all: tile top
+
+# flow part of the checks on every landing
+# Each level runs at full size as far as it goes: the tile through its abstract, then the top on that abstract. The
+# floorplan check and the early sign-off judge each placed level, and the route check each routed one. A failed
+# step stops only what depends on it, so that one run shows every failure, and make ci fails if any step failed.
+ci:
+	$(MAKE) --no-print-directory -k ci-steps
+
+ci-steps: abstract-tile check-floorplan early-tile check-route-tile check-floorplan-top early-top place-top cts-top route-top \
+    check-route-top top check-final-top
 
 include $(ROOT)/tools/tools.mk
 
@@ -76,18 +87,25 @@ $(TILE_DIR)/abstract/dbp_tile.lef: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6
 	mkdir -p $(TILE_DIR)/abstract
 	grep -v '^set_driving_cell' $(TILE_SDC) > $(TILE_DIR)/abstract/dbp_tile.sdc
 	$(call tile_run,abstract.tcl,7_abstract_lef,STAGE=6_final VIEW=lef ABSTRACT_DIR=$(TILE_DIR)/abstract)
-	$(foreach corner,slow fast,$(call tile_run,abstract.tcl,7_abstract_$(corner),STAGE=6_final VIEW=$(corner) ABSTRACT_DIR=$(TILE_DIR)/abstract) &&) true
+	$(foreach corner,slow fast typical,$(call tile_run,abstract.tcl,7_abstract_$(corner),STAGE=6_final VIEW=$(corner) ABSTRACT_DIR=$(TILE_DIR)/abstract) &&) true
 
-tile: route-tile
+# the tile's GDS comes with its final stage
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def ;
 
-# flow part of the checks on every landing; a level's fragment adds its own
-ci: route-tile check-floorplan early-tile
+# timing of the finished tile at both corners, and the check of its routing and slack
+$(TILE_DIR)/reports/6_final_timing.txt: $(TILE_RESULTS)/6_final.def $(ROOT)/flow/common/stage_timing.tcl
+	$(call tile_run,stage_timing.tcl,stage_timing_6_final,STAGE=6_final)
+
+check-route-tile: $(TILE_DIR)/reports/6_final_timing.txt
+	$(ROOT)/scripts/check_route dbp_tile $(TILE_DIR)/reports $(TILE_DIR)/reports/6_final_timing.txt
+
+tile: abstract-tile
 
 check-floorplan: $(TILE_RESULTS)/3_place.def
 	$(ROOT)/scripts/check_floorplan $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(ROOT)/flow/dbp_tile/targets.tcl
 
 early-tile: $(TILE_RESULTS)/3_place.def
-	cd $(ROOT) && signoff run signoff/dbp_tile.toml --early $(TILE_RESULTS)/3_place.def
+	cd $(ROOT) && signoff run signoff/dbp_tile.toml --early $(TILE_RESULTS)/3_place.def --out $(BUILD)/signoff/early_tile
 
 clean-tile:
 	rm -rf $(TILE_DIR) $(BUILD)/synth/dbp_tile.*

@@ -67,14 +67,24 @@ set_output_delay {*}$cfg_clock -max [expr {0.30 * $cfg_period}] [get_ports {scan
 set_output_delay {*}$cfg_clock -min 0 [get_ports {scan_out[16]}]
 
 # scan enable
-# scan_en also reaches the scan flops and clock gate of the cfg_clk registers, where it crosses from clk like the
-# register port's signals and takes the same bound.
 set_input_delay {*}$core_clock -max [expr {0.30 * $period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_max_delay $period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk] \
-    -comment "scan enable into the cfg_clk registers, bounded as a crossing"
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk] \
-    -comment "scan enable into the cfg_clk registers, no hold check across clocks"
+
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # Case analysis: scan_en is held at 0 in functional mode. It changes only during shift, which the shift mode
+    # times at its own period.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The layout flow exports SCAN_EN_FREE to leave scan_en open, so that the chains and the scan_en tree get their
+    # hold repair. Setup from scan_en at the functional period is cut, because scan_en never switches while the
+    # core runs at that period, and repair would otherwise size the tree for a transition that never happens.
+    set_false_path -setup -from [get_ports scan_en] \
+        -comment "layout only: scan_en switches only in shift, which is timed at its own period"
+
+    # The cfg_clk registers take scan_en across from clk, where a hold check relates unrelated edges.
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk] \
+        -comment "layout only: scan enable into the cfg_clk registers, no hold check across clocks"
+}
 
 # resets
 # rst_n and cfg_rst_n are asynchronous at their pins and clear only the first two stages of their reset

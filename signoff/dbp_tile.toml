@@ -92,3 +92,12 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# the rest of the block around the tile, for the bench
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]

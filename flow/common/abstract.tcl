@@ -18,6 +18,10 @@ if {$view eq "lef"} {
     # timing view of one corner, in a session of its own
     # With several corners loaded, every view took the slow corner's clock to output. The constraints leave out the
     # driving cell, which the model would else count into every arc.
+    set libraries [string toupper $view]_LIB_FILES
+    if {![info exists ::env($libraries)]} {
+        error "abstract: no $libraries for the $view view"
+    }
     set ::env(CORNERS) $view
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $::env(RESULTS_DIR)/$::env(STAGE).odb

@@ -12,12 +12,31 @@ if {$enable_net eq "NULL"} {
     $enable_port connect $enable_net
 }
 
+# registers that stay plain
+# A level may name registers that keep their plain flop and stay off the chains, such as the stages of its
+# synchronizers (SCAN_PLAIN_REGISTERS, patterns of instance names).
+set plain_patterns {}
+if {[info exists ::env(SCAN_PLAIN_REGISTERS)]} {
+    set plain_patterns $::env(SCAN_PLAIN_REGISTERS)
+}
+
 # each plain flop becomes the scan flop of its drive and flavour
 # swapMaster needs equal pins, so each flop is rebuilt under its own name, which keeps the register names that the
 # equivalence check pairs. The scan input stays open until the chains are stitched after the first placement.
 set swapped 0
+set kept_plain 0
 foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+    set plain 0
+    foreach pattern $plain_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set plain 1
+        }
+    }
+    if {$plain} {
+        incr kept_plain
+        continue
+    }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     if {$scan_master eq "NULL"} {
         error "no scan twin for [[$inst getMaster] getName]"
@@ -45,4 +64,4 @@ foreach inst [$block getInsts] {
         error "flop $master [$inst getName] has no scan twin"
     }
 }
-puts "scan: $swapped flops swapped for scan flops"
+puts "scan: $swapped flops swapped for scan flops, $kept_plain kept plain"

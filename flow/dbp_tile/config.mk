@@ -12,6 +12,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export SDC_FILE = $(FLOW_SDC)
 export SCAN_EN_FREE = 1
 
@@ -21,6 +22,7 @@ export DIE_AREA = 0 0 74.034 97.74
 export CORE_AREA = 1.08 1.08 72.954 96.66
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export LINK_PIN_START = 2.0
+export LINK_PIN_LENGTH = 0.24
 export SOUTH_PIN_CORNER = 4.0
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export M6_BANDS = 9

@@ -54,12 +54,16 @@ foreach {west_pair east_pair} {
 lappend west_slots {*}[bus_bits $block west_seam]
 lappend east_slots {*}[bus_bits $block east_seam]
 
+# The link pins reach LINK_PIN_LENGTH into the tile. At the least length the tile's own wiring behind a pin
+# stood in the abstract as an obstruction at the pin's end, and the top found no access point to it; on a longer
+# pin the top's wire ends on pin metal.
 set link_pitch [expr {2 * 0.048}]
 set link_start [track_at $tech M4 y [expr {$die_bottom + $::env(LINK_PIN_START)}]]
+set link_size [list $::env(LINK_PIN_LENGTH) [ord::dbu_to_microns [[$tech findLayer M4] getWidth]]]
 set y $link_start
 foreach west $west_slots east $east_slots {
-    place_pin -pin_name $west -layer M4 -location [list $die_left $y] -force_to_die_boundary
-    place_pin -pin_name $east -layer M4 -location [list $die_right $y] -force_to_die_boundary
+    place_pin -pin_name $west -layer M4 -location [list $die_left $y] -pin_size $link_size -force_to_die_boundary
+    place_pin -pin_name $east -layer M4 -location [list $die_right $y] -pin_size $link_size -force_to_die_boundary
     set y [expr {$y + $link_pitch}]
 }
 

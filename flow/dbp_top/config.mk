@@ -18,20 +18,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(TILE_ABSTRACT)/dbp
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
     $(TILE_ABSTRACT)/dbp_tile.lef
 export SDC_FILE = $(FLOW_SDC)
-export GDS_ALLOW_EMPTY = fake.*
+export SCAN_EN_FREE = 1
 
 # outline
 # Two rows of four tiles face a spine of 42.24 um, the height of a buffer slice with a strip of 4.32 um above and
 # below it for the feeder registers. Channels of 11.52 um between tiles keep under the limit of 12, the west and
-# east margins of 14.976 um hold the port register columns and the links that turn across the spine, and the south
-# margin of 4.32 um the buffers of the south pins. The outline follows from the tile's abstract, about 3:2, and the
-# core keeps 0.54 um off the die edge, so that only the top straps are pins.
+# east margins hold the port register columns and the links that turn across the spine, and the south margin of
+# 4.32 um the buffers of the south pins. The margins are 19.968 um: at 14.976 the 260 links and the port columns
+# overfilled the vertical layers beside the tile corners in global routing. The outline follows from the tile's
+# abstract, about 3:2, and the core keeps 0.54 um off the die edge, so that only the top straps are pins.
 TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_ABSTRACT)/dbp_tile.lef 2>/dev/null)
 export TILE_WIDTH = $(word 1,$(TILE_SIZE))
 export TILE_HEIGHT = $(word 2,$(TILE_SIZE))
 export SPINE_HEIGHT = 42.24
 export CHANNEL_WIDTH = 11.52
-export SIDE_MARGIN = 14.976
+export SIDE_MARGIN = 19.968
 export SOUTH_MARGIN = 4.32
 export NORTH_MARGIN = 1.08
 export CORE_MARGIN = 0.54
@@ -45,8 +46,12 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 # The scan swap rebuilds the flops, after which the constraints are read again. Macros, regions and the pins'
 # sides follow the data flow, and the grid is built with covers over the tiles' M6 that are taken off after it.
 # The macro placer gets no halo, since its soft blockages would keep the feeder registers out of the spine.
+# The stages of the two-flop synchronizers and the reset synchronizers stay plain flops, off the chains. Sign-off
+# searches crossings in every mode with its case analysis, and in shift a scanned stage would take the chain's data
+# in place of the stage before it, or feed the chain beside the stage after it, which breaks the synchronizer.
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_PLAIN_REGISTERS = *_sync.first_q* *_sync.second_q* u_core_reset.* u_cfg_reset.*
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
 export SOUTH_PIN_REACH = 24
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
@@ -55,6 +60,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export MEMORY_PIN_CHANNEL = 5.184
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/guides.tcl
+export BUS_LAYERS = M4-M7
 export PORT_REGISTER_REACH = 16
 export FEEDER_STRIP = 4.32
 export BROADCAST_REACH = 20
@@ -67,7 +73,34 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
-# final report
+# clock tree
+# One tree from the clk port. The tiles' clock pins are sinks with the insertion of their view, and the memories
+# hang on the register tree by buffers of their own. The skew limit leaves room in the top's share of 50 ps.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export MEMORY_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk fakeram7_128x64/clk
+export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export CTS_MAX_SKEW = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/memory_clocks.tcl
+export HOLD_SLACK_MARGIN = 8
+
+# routing
+# The design repair that the flow runs on global routes buffers nets that run over the tiles against crosstalk,
+# which no limit asks for: it put 30,000 buffers into the spine and left global routing congested. It is skipped,
+# and route_repair.tcl repairs setup and hold alone on the global routes.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export TOP_LAYER_ADJUSTMENT = 0.20
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_repair.tcl
+
+# final report and GDS
+# The memories have no layout of their own, so the merge lets their cells stay empty.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export TILE_GDS ?= $(abspath $(TOP_FLOW)/../../build/dbp_tile/results/6_final.gds)
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+include $(TOP_FLOW)/../../tools/pnr.mk

@@ -167,9 +167,11 @@ keep_in broadcast [list [expr {$centre - $reach}] [expr {$spine_bottom + $strip}
 
 # buses on the upper layers
 # The write data from the input column to the slices, the results from the tiles to the output column and the
-# broadcast from the spine centre to the tiles run up to 300 um. They keep to M5 to M7, over the tiles' free M6
-# bands, so that estimates and repairs see the wires that they will have. Buffers put into them later take the
-# same layers.
+# broadcast from the spine centre to the tiles run up to 300 um. They keep to the layers of BUS_LAYERS, so that
+# estimates and repairs see the wires that they will have, and buffers put into them later take the same layers.
+# Over the tiles only the free M6 bands and M7 are open to them. Where they pass the spine centre they number
+# about 600 side by side, more than the spine's M6 tracks between the supply straps, so the spine's M4 carries
+# them too: with M6 alone the detailed router was left with 35,000 shorts there.
 set buses {}
 foreach tile $tiles {
     foreach iterm [$tile getITerms] {
@@ -191,5 +193,5 @@ foreach inst [$block getInsts] {
     }
 }
 set buses [lsort -unique $buses]
-set_net_routing -layers M5-M7 [lmap net $buses { get_nets [$net getName] }]
-puts "guides: [llength $buses] bus nets on M5 to M7"
+set_net_routing -layers $::env(BUS_LAYERS) [lmap net $buses { get_nets [$net getName] }]
+puts "guides: [llength $buses] bus nets on $::env(BUS_LAYERS)"

@@ -1,4 +1,5 @@
-.PHONY: top synth-top floorplan-top place-top clean-top
+.PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top early-top \
+    check-route-top check-final-top clean-top
 
 # top
 TOP_DIR = $(BUILD)/dbp_top
@@ -10,12 +11,16 @@ TOP_RTL = $(ROOT)/rtl/dbp_pkg.sv $(ROOT)/rtl/dbp_clock_gate.sv $(ROOT)/rtl/dbp_s
     $(ROOT)/rtl/dbp_buffer_ram.sv $(ROOT)/rtl/dbp_profile_ram.sv $(sort $(wildcard $(ROOT)/rtl/dbp_top_*.sv)) \
     $(ROOT)/rtl/dbp_top.sv
 TILE_ABSTRACT = $(TILE_DIR)/abstract
-TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) TILE_ABSTRACT=$(TILE_ABSTRACT) \
+TILE_GDS = $(TILE_RESULTS)/6_final.gds
+TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_GDS) \
     RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_DIR)/logs REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
 TOP_FLOORPLAN_FILES = $(TOP_CONFIG) $(addprefix $(ROOT)/flow/dbp_top/,floorplan.tcl pins.tcl macros.tcl guides.tcl pdn.tcl open_bands.tcl)
 
 # $(call top_run,SCRIPT,STAGE) runs one of the top's scripts on a stage of its flow
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) STAGE=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))_$(2)
+
+# $(call top_timing,STAGE) writes the stage's timing at both corners to reports/STAGE_timing.txt
+top_timing = $(call top_run,$(ROOT)/flow/common/stage_timing.tcl,$(1))
 
 # synthesis with the tile and the memories as cells
 # The tile enters as its slow timing view. The reset synchronizers need the flop with an asynchronous clear, which
@@ -25,8 +30,11 @@ TOP_SYNTH_LIBS := $(SYNTH_LIBS) $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 $(eval $(call content_hash,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_top.tcl) $(wildcard $(TILE_ABSTRACT)/dbp_tile_slow.lib),TOP_SYNTH_LIBS TOP_DONT_USE SYNTH_EFFORT))
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(wildcard $(TILE_ABSTRACT)/dbp_tile.lef),))
-$(eval $(call content_hash,$(TOP_STAMPS)/place.sha,$(TOP_STAMPS)/floorplan.sha $(ROOT)/flow/dbp_top/place_repair.tcl,))
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(wildcard $(TILE_ABSTRACT)/dbp_tile.lef),PNR_DONT_USE))
+$(eval $(call content_hash,$(TOP_STAMPS)/place.sha,$(TOP_STAMPS)/floorplan.sha $(addprefix $(ROOT)/flow/dbp_top/,scan_stitch.tcl place_repair.tcl),))
+$(eval $(call content_hash,$(TOP_STAMPS)/cts.sha,$(TOP_STAMPS)/place.sha $(addprefix $(ROOT)/flow/dbp_top/,clock_tree.tcl memory_clocks.tcl) $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
+$(eval $(call content_hash,$(TOP_STAMPS)/route.sha,$(TOP_STAMPS)/cts.sha $(addprefix $(ROOT)/flow/dbp_top/,global_route.tcl route_repair.tcl),))
+$(eval $(call content_hash,$(TOP_STAMPS)/final.sha,$(TOP_STAMPS)/route.sha $(ROOT)/flow/dbp_top/layer_rc.tcl $(wildcard $(TILE_GDS)),))
 
 synth-top: $(BUILD)/synth/dbp_top.v
 $(BUILD)/synth/dbp_top.v: private SYNTH_LIBS := $(TOP_SYNTH_LIBS)
@@ -48,10 +56,47 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorplan.o
 	$(TOP_ORFS) 3_place.odb.def
 	mv $(TOP_RESULTS)/3_place.odb.def $(TOP_RESULTS)/3_place.def
 
-$(TOP_DIR)/reports/3_place_timing.txt: $(TOP_RESULTS)/3_place.def $(ROOT)/flow/dbp_top/placed_timing.tcl
-	$(call top_run,$(ROOT)/flow/dbp_top/placed_timing.tcl,3_place)
+$(TOP_DIR)/reports/3_place_timing.txt: $(TOP_RESULTS)/3_place.def $(ROOT)/flow/common/stage_timing.tcl
+	$(call top_timing,3_place)
 
-top: place-top
+cts-top: $(TOP_DIR)/reports/4_cts_timing.txt
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_RESULTS)/3_place.def
+	$(TOP_ORFS) do-cts
+
+$(TOP_DIR)/reports/4_cts_timing.txt: $(TOP_RESULTS)/4_cts.odb $(ROOT)/flow/common/stage_timing.tcl
+	$(call top_timing,4_cts)
+
+# global routing alone, to judge overflow and timing before the detailed router
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+# The routed top is timed once it is finished, since extraction refuses a layout with router markers.
+route-top: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-top: $(TOP_DIR)/reports/6_final_timing.txt
+$(TOP_RESULTS)/6_final.def: $(TOP_STAMPS)/final.sha $(TOP_RESULTS)/5_route.odb $(TILE_GDS)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
+$(TOP_DIR)/reports/6_final_timing.txt: $(TOP_RESULTS)/6_final.def $(ROOT)/flow/common/stage_timing.tcl
+	$(call top_timing,6_final)
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.def
+	env TILE_ABSTRACT=$(TILE_ABSTRACT) $(ROOT)/scripts/check_floorplan $(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(ROOT)/flow/dbp_top/targets.tcl
+
+check-route-top: $(TOP_RESULTS)/5_route.odb
+	$(ROOT)/scripts/check_route dbp_top $(TOP_DIR)/reports
+
+check-final-top: $(TOP_DIR)/reports/6_final_timing.txt
+	$(ROOT)/scripts/check_route dbp_top $(TOP_DIR)/reports $(TOP_DIR)/reports/6_final_timing.txt
+
+early-top: $(TOP_RESULTS)/3_place.def
+	cd $(ROOT) && signoff run signoff/dbp_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff/early_top
+
+top: final-top
 
 clean-top:
-	rm -rf $(TOP_DIR) $(BUILD)/synth/dbp_top.*
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects $(TOP_DIR)/stamps $(BUILD)/synth/dbp_top.*
