@@ -325,6 +325,172 @@ package dbp_bench_pkg;
 
   endclass
 
+  // rotation sums beside a rounding boundary
+  localparam longint BOUNDARY_MASK = (longint'(1) <<< PHASE_SHIFT) - 1;
+  localparam longint BOUNDARY_HALF = longint'(1) <<< (PHASE_SHIFT - 1);
+  localparam int BOUNDARY_MARGIN = 16;
+  localparam int BOUNDARY_KINDS = 8;
+  localparam int BOUNDARY_TAP = 31;
+
+  // Samples whose rotation sum lies within 16 units of a rounding boundary, below or above it. A multiplier that
+  // splits each sample at its low four bits keeps floor(phase * low / 16) of the low partial product, and the last
+  // bit of that term decides the rounding only in such cases, so each is taken with either parity of it. The
+  // profiles take the centre filter tap 31 and the centre smoothing tap 1 alone, which makes every position
+  // independent of its neighbours, and the weight is searched.
+  class boundary;
+
+    // values holds four filtered samples per case: X I, X Q, Y I, Y Q
+    static int weights[$];
+    static int kinds[$];
+    static int values[$];
+    static int lowest;
+    static int highest;
+
+    static function profile_t profile(int weight_value);
+      int taps_real[4] = '{BOUNDARY_TAP, 0, 0, 0};
+      int taps_imaginary[4] = '{0, 0, 0, 0};
+      int smooth[3] = '{1, 0, 0};
+      return reference::make_profile(taps_real, taps_imaginary, smooth, weight_value);
+    endfunction
+
+    static function int filtered(int sample_value);
+      return reference::saturate(reference::requantize(longint'(BOUNDARY_TAP) * sample_value, FILTER_SHIFT));
+    endfunction
+
+    // the input sample that the centre tap maps to a filtered value, or OPEN
+    static function int input_for(int value);
+      for (int sample_value = -128; sample_value <= 127; sample_value++)
+        if (filtered(sample_value) == value)
+          return sample_value;
+      return OPEN;
+    endfunction
+
+    // inverse of an odd number modulo 2^PHASE_SHIFT
+    static function longint inverse(longint value);
+      longint result;
+      result = value & BOUNDARY_MASK;
+      for (int i = 0; i < 5; i++)
+        result = (result * ((2 - (value & BOUNDARY_MASK) * result) & BOUNDARY_MASK)) & BOUNDARY_MASK;
+      return result;
+    endfunction
+
+    // kind: bit 2 the imaginary part, bit 1 above the boundary, bit 0 the parity
+    static function bit add_case(int weight_value, int kind, int driver, int other, int rest);
+      int x_real;
+      int x_imaginary;
+      int second;
+      int root;
+      longint square;
+      int sample_values[2][2];
+      longint powers[5];
+      longint phase_value;
+      longint sums[2];
+      longint offset;
+      profile_t chosen;
+
+      // the other polarization takes the rest of the power as a sum of two squares
+      second = OPEN;
+      for (int first = 0; first <= highest && 2 * first * first <= rest; first++) begin
+        square = rest - first * first;
+        root = int'($floor($sqrt(real'(square)) + 0.5));
+        if (root <= highest && longint'(root) * root == square)
+          second = root;
+        if (second != OPEN) begin
+          x_real = kind[2] ? driver : other;
+          x_imaginary = kind[2] ? other : driver;
+          sample_values = '{'{x_real, x_imaginary}, '{first, second}};
+          break;
+        end
+      end
+      if (second == OPEN)
+        return 1'b0;
+
+      // the reference decides
+      chosen = profile(weight_value);
+      powers = '{default: 0};
+      powers[2] = reference::power(sample_values);
+      phase_value = reference::phase(chosen, reference::smoothing(chosen, powers));
+      reference::rotation(phase_value, x_real, x_imaginary, sums[0], sums[1]);
+      offset = (sums[kind[2]] & BOUNDARY_MASK) - BOUNDARY_HALF;
+      if (offset < -BOUNDARY_MARGIN || offset >= BOUNDARY_MARGIN || (offset >= 0) != kind[1]
+          || reference::requantize(sums[kind[2]], PHASE_SHIFT) < -127
+          || reference::requantize(sums[kind[2]], PHASE_SHIFT) > 126)
+        return 1'b0;
+      weights.push_back(weight_value);
+      kinds.push_back(kind);
+      values.push_back(x_real);
+      values.push_back(x_imaginary);
+      values.push_back(sample_values[1][0]);
+      values.push_back(sample_values[1][1]);
+      return 1'b1;
+    endfunction
+
+    // Searches weights 1, -1, 3, -3 and so on until every kind has per_kind cases, and returns the weights searched.
+    // The sum is other * 2^28 + phase * m, with m the real sample for the imaginary part and the negated imaginary
+    // sample for the real part. For odd m and an odd weight the power that puts it at an offset r from the boundary is
+    // (2^27 + r) / (weight * m) modulo 2^28, and only small powers are kept.
+    static function int search(int per_kind);
+      int filled;
+      int searched;
+      longint factor;
+      longint power_value;
+      longint phase_value;
+      longint low;
+      longint rounded;
+      int sign;
+      int kind;
+      int rest;
+      int count[BOUNDARY_KINDS];
+
+      weights.delete();
+      kinds.delete();
+      values.delete();
+      lowest = filtered(-128);
+      highest = filtered(127);
+      count = '{default: 0};
+      filled = 0;
+      searched = 0;
+      for (int magnitude = 1; magnitude < (1 << (WEIGHT_BITS - 1)) && filled < BOUNDARY_KINDS; magnitude += 2)
+        for (int weight_sign = 1; weight_sign >= -1 && filled < BOUNDARY_KINDS; weight_sign -= 2) begin
+          searched++;
+          for (int imaginary = 0; imaginary < 2; imaginary++) begin
+            sign = imaginary ? 1 : -1;
+            for (int driver = lowest + 1; driver <= highest; driver += 2) begin
+              factor = inverse(longint'(magnitude * weight_sign) * sign * driver);
+              for (int r = -BOUNDARY_MARGIN; r < BOUNDARY_MARGIN; r++) begin
+                power_value = ((BOUNDARY_HALF + r) * factor) & BOUNDARY_MASK;
+                if (power_value < driver * driver || power_value - driver * driver > 3 * lowest * lowest)
+                  continue;
+                phase_value = power_value * magnitude * weight_sign;
+                low = (phase_value * sign * (driver & 15)) >>> 4;
+                kind = 4 * imaginary + 2 * (r >= 0) + int'(low & 1);
+                if (count[kind] >= per_kind)
+                  continue;
+                rest = int'(power_value) - driver * driver;
+
+                // the same polarization's other sample keeps the result off the rails
+                for (int other = lowest; other <= highest; other++) begin
+                  if (other * other > rest)
+                    continue;
+                  rounded = reference::requantize((longint'(other) <<< PHASE_SHIFT) + phase_value * sign * driver, PHASE_SHIFT);
+                  if (rounded < -127 || rounded > 126)
+                    continue;
+                  if (add_case(magnitude * weight_sign, kind, driver, other, rest - other * other)) begin
+                    count[kind]++;
+                    if (count[kind] == per_kind)
+                      filled++;
+                    break;
+                  end
+                end
+              end
+            end
+          end
+        end
+      return searched;
+    endfunction
+
+  endclass
+
   // Accepted stream and profile selects since the last core reset. The vector on which a select lands is
   // known only within a window, so the scoreboard keeps every pair of profile states of two consecutive
   // vectors that the results so far allow, and each result must match one of them.

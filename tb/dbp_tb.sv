@@ -39,7 +39,7 @@ module dbp_tb;
   // STATUS fields
   localparam int STATUS_PROFILE_VALID = 0;
   localparam int STATUS_OVERFLOW = 1;
-  localparam int STATUS_FLUSHING = 2;
+  localparam int STATUS_RESERVED = 2;
 
   // input patterns
   localparam int PATTERN_EVERY = 0;
@@ -380,6 +380,7 @@ module dbp_tb;
   logic [CFG_DATA_BITS-1:0] rdata_previous = '0;
   int acks_in_request = 0;
   real request_time = 0.0;
+  real ack_seen_time = 0.0;
 
   always @(negedge cfg_clk) begin
     bit cfg_in_reset;
@@ -393,6 +394,7 @@ module dbp_tb;
                cfg_edge, cfg_edges_since_release, cfg_req, cfg_ack, cfg_rst_n, cfg_addr, cfg_rdata);
     if (cfg_ack === 1'b1 && !ack_previous) begin
       acks_seen++;
+      ack_seen_time = $realtime;
 
       // a configuration reset acts a few edges after its pin falls, and the host drops its request at once
       if (cfg_req !== 1'b1 && cfg_edge - cfg_fall_edge >= RESET_SETTLE_EDGES)
@@ -575,7 +577,7 @@ module dbp_tb;
     cfg_read_expect(ADDRESS_ACTIVE_DATA2, 32'(profile[PROFILE_BITS-1:64]), '1, {what, ", ACTIVE_DATA2"});
   endtask
 
-  task automatic check_status(int profile_valid, int overflow, int flushing, int level, int selected, string what);
+  task automatic check_status(int profile_valid, int overflow, int reserved, int level, int selected, string what);
     logic [31:0] expected;
     logic [31:0] mask;
     expected = '0;
@@ -588,9 +590,9 @@ module dbp_tb;
       expected[STATUS_OVERFLOW] = overflow[0];
       mask[STATUS_OVERFLOW] = 1'b1;
     end
-    if (flushing >= 0) begin
-      expected[STATUS_FLUSHING] = flushing[0];
-      mask[STATUS_FLUSHING] = 1'b1;
+    if (reserved >= 0) begin
+      expected[STATUS_RESERVED] = reserved[0];
+      mask[STATUS_RESERVED] = 1'b1;
     end
     if (level >= 0) begin
       expected[15:8] = 8'(level);
@@ -996,10 +998,18 @@ module dbp_tb;
       cfg_read_expect(ADDRESS_PROFILE_DATA2, 32'(profiles[i][PROFILE_BITS-1:64]), '1, "PROFILE_DATA2 after PROFILE_READ");
     end
 
-    // selects at random times in steady traffic
+    // the selected index moves with a select only, not with the other store accesses
+    cfg_write_register(ADDRESS_PROFILE_READ, 32'(indices[1]));
+    check_status(0, 0, 0, 0, 0, "after store writes and reads, before any select");
+    cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'h0, '1, "PROFILE_SELECT before any select");
     select_profile(indices[0]);
     active = profiles[0];
     cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'(indices[0]), 32'h7F, "PROFILE_SELECT");
+    cfg_write_register(ADDRESS_PROFILE_READ, 32'(indices[1]));
+    check_status(1, 0, 0, 0, indices[0], "after a PROFILE_READ of another entry");
+    cfg_read_expect(ADDRESS_PROFILE_SELECT, 32'(indices[0]), '1, "PROFILE_SELECT after a PROFILE_READ of another entry");
+
+    // selects at random times in steady traffic
     fork
       send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
       begin
@@ -1201,6 +1211,9 @@ module dbp_tb;
           check_active('0, "after the core reset");
           cfg_read_expect(ADDRESS_PROFILE_DATA0, 32'h1234_5678, '1, "staging, which a core reset keeps");
           cfg_read_expect(ADDRESS_CONTROL, 32'h0, '1, "CONTROL after the core reset");
+          cfg_write_register(ADDRESS_PROFILE_READ, 32'(second));
+          check_status(0, 0, 0, -1, 0, "after a PROFILE_READ that follows the core reset");
+          cfg_write_register(ADDRESS_PROFILE_DATA0, 32'h1234_5678);
           select_profile(trial == 1 ? first : second);
           check_status(1, 0, -1, -1, trial == 1 ? first : second, "after the select that follows the reset");
           repeat (100) @(posedge clk);
@@ -1326,7 +1339,7 @@ module dbp_tb;
     int served_after_count;
     minimum_vectors = 100;
     start_run();
-    index = stimulus::range(0, 127);
+    index = stimulus::range(1, 61);
     write_profile(index, stimulus::profile(1'b0));
 
     cfg_read_register(ADDRESS_ID, data);
@@ -1382,8 +1395,195 @@ module dbp_tb;
     $display("INFO %0d of the CONTROL writes took effect after the core reset", served_after_count);
     check_status(0, 0, 0, 0, 0, "after the offset sweep");
 
+    sweep_select_resets(index, index + 1, duration);
+    sweep_store_write_resets();
+    for (int entry = 0; entry < PROFILE_COUNT; entry++)
+      if (store_known[entry])
+        check_entry(entry, store_shadow[entry], "after the reset sweeps");
+
     select_profile(index);
     send_stream(150, STYLE_REALISTIC, PATTERN_EVERY);
+    trail(STYLE_REALISTIC);
+  endtask
+
+  task automatic check_entry(int index, profile_t expected, string what);
+    cfg_write_register(ADDRESS_PROFILE_READ, 32'(index));
+    cfg_read_expect(ADDRESS_PROFILE_DATA0, expected[31:0], '1, $sformatf("entry %0d %s, PROFILE_DATA0", index, what));
+    cfg_read_expect(ADDRESS_PROFILE_DATA1, expected[63:32], '1, $sformatf("entry %0d %s, PROFILE_DATA1", index, what));
+    cfg_read_expect(ADDRESS_PROFILE_DATA2, 32'(expected[PROFILE_BITS-1:64]), '1,
+                    $sformatf("entry %0d %s, PROFILE_DATA2", index, what));
+  endtask
+
+  // A PROFILE_SELECT cut by a core reset at every cycle offset. A select whose request rises after the reset
+  // pin falls is served after the reset and takes effect, one acknowledged before the reset is cleared by it,
+  // and in between either may happen, but STATUS, the selected index and profile_q must agree.
+  task automatic sweep_select_resets(int first, int second, int duration);
+    int chosen;
+    logic [31:0] data;
+    bit completed;
+    bit taken;
+    int taken_count;
+    real request_rise_time;
+    real ack_rise_time;
+    write_profile(second, stimulus::profile(1'b0));
+    taken_count = 0;
+    for (int offset = -8; offset <= duration + 4; offset++) begin
+      chosen = offset % 2 == 0 ? first : second;
+      fork
+        begin
+          if (offset < 0)
+            repeat (-offset) @(posedge clk);
+          cfg_access(ADDRESS_PROFILE_SELECT, 1'b1, 32'(chosen), data, completed);
+        end
+        begin
+          if (offset >= 0) begin
+            wait (cfg_req === 1'b1);
+            repeat (offset) @(posedge clk);
+          end
+          core_reset(3);
+        end
+      join
+      if (!completed)
+        fail($sformatf("select at reset offset %0d did not complete", offset));
+      request_rise_time = last_request_time;
+      ack_rise_time = ack_seen_time;
+      cfg_read_register(ADDRESS_STATUS, data);
+      read_checks++;
+      taken = data[STATUS_PROFILE_VALID];
+      taken_count += taken;
+      if (!taken && core_fall_time < request_rise_time)
+        fail($sformatf("select at reset offset %0d: requested after the reset pin fell, yet STATUS is %h", offset, data));
+      if (taken && ack_rise_time > request_rise_time && ack_rise_time < core_fall_time)
+        fail($sformatf("select at reset offset %0d: acknowledged before the reset, yet STATUS is %h", offset, data));
+      if (data[22:16] !== (taken ? 7'(chosen) : 7'd0))
+        fail($sformatf("select of %0d at reset offset %0d: STATUS is %h", chosen, offset, data));
+
+      // profile_q loads at the first enabled cycle
+      send(stimulus::vector(STYLE_REALISTIC));
+      send(stimulus::vector(STYLE_REALISTIC));
+      idle(4);
+      check_active(taken ? store_shadow[chosen] : '0, $sformatf("select at reset offset %0d", offset));
+    end
+    $display("INFO %0d of the selects cut by a core reset took effect", taken_count);
+  endtask
+
+  // Second review case 1. A core reset asserted at phases that step through the clock cycle, across a
+  // PROFILE_WRITE to entry 127. Its steps are shorter than a cycle, so the sweep also holds a write cut at every
+  // cycle offset. The write is acknowledged once and entry 127 then holds the staged profile, while the entries
+  // whose index differs from 127 in one bit, entry 112 and entry 0 (where the store address resets) keep theirs.
+  task automatic sweep_store_write_resets();
+    int guards[9] = '{112, 0, 126, 125, 123, 119, 111, 95, 63};
+    real duration_ns;
+    real step_ns;
+    real offset_ns;
+    int trials;
+    logic [31:0] data;
+    bit completed;
+    profile_t staged;
+    profile_t previous;
+    foreach (guards[i])
+      write_profile(guards[i], stimulus::profile(1'b1));
+    staged = stimulus::profile(1'b1);
+    write_profile(127, staged);
+    duration_ns = last_ack_fall_time - last_request_time;
+    step_ns = 0.83 * period_ns;
+    trials = 0;
+    offset_ns = -8.0 * period_ns;
+    while (offset_ns <= duration_ns + 4.0 * period_ns) begin
+      previous = staged;
+      staged[31:0] = stimulus::word();
+      cfg_write_register(ADDRESS_PROFILE_DATA0, staged[31:0]);
+      fork
+        begin
+          if (offset_ns < 0.0)
+            #(-offset_ns);
+          cfg_access(ADDRESS_PROFILE_WRITE, 1'b1, 32'd127, data, completed);
+        end
+        begin
+          if (offset_ns >= 0.0) begin
+            wait (cfg_req === 1'b1);
+            #(offset_ns);
+          end
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #(period_ns / 8.0);
+          rst_n = 1'b1;
+        end
+      join
+      trials++;
+      if (!completed)
+        fail($sformatf("PROFILE_WRITE with a core reset %0.3f ns after its request did not complete", offset_ns));
+
+      // entry 112 first, so that the staging registers end with entry 127
+      cfg_write_register(ADDRESS_PROFILE_READ, 32'd112);
+      cfg_read_expect(ADDRESS_PROFILE_DATA0, store_shadow[112][31:0], '1,
+                      $sformatf("entry 112, reset %0.3f ns after the request to write entry 127", offset_ns));
+      cfg_write_register(ADDRESS_PROFILE_READ, 32'd127);
+      cfg_read_register(ADDRESS_PROFILE_DATA0, data);
+      read_checks++;
+      if (data === previous[31:0])
+        fail($sformatf("entry 127 kept its old profile after an acknowledged write, reset %0.3f ns after the request", offset_ns));
+      else if (data !== staged[31:0])
+        fail($sformatf("entry 127 reads %h where %h was staged, reset %0.3f ns after the request", data, staged[31:0], offset_ns));
+      cfg_read_expect(ADDRESS_PROFILE_DATA1, staged[63:32], '1,
+                      $sformatf("entry 127, reset %0.3f ns after the request to write it", offset_ns));
+      cfg_read_expect(ADDRESS_PROFILE_DATA2, 32'(staged[PROFILE_BITS-1:64]), '1,
+                      $sformatf("entry 127, reset %0.3f ns after the request to write it", offset_ns));
+      store_shadow[127] = staged;
+      check_status(0, 0, 0, 0, 0, "after store accesses that follow a core reset");
+      offset_ns += step_ns;
+    end
+    $display("INFO %0d core resets across a PROFILE_WRITE, %0.3f ns apart", trials, step_ns);
+  endtask
+
+  // rotation sums beside a rounding boundary, each case at every position in either polarization
+  task automatic send_boundary_cases(int first_entry);
+    int searched;
+    int per_kind[BOUNDARY_KINDS];
+    int profile_weights[$];
+    bit known;
+    int value;
+    int sample_value;
+    vector_t vector;
+    searched = boundary::search(2);
+    per_kind = '{default: 0};
+    foreach (boundary::kinds[i])
+      per_kind[boundary::kinds[i]]++;
+    foreach (per_kind[kind])
+      if (per_kind[kind] < 2)
+        fail($sformatf("the boundary search found %0d cases of kind %0d", per_kind[kind], kind));
+    foreach (boundary::weights[i]) begin
+      known = 1'b0;
+      foreach (profile_weights[j])
+        known |= profile_weights[j] == boundary::weights[i];
+      if (!known)
+        profile_weights.push_back(boundary::weights[i]);
+    end
+    $display("INFO boundary search: %0d weights tried, %0d cases under %0d profiles", searched, boundary::weights.size(),
+             profile_weights.size());
+    foreach (profile_weights[j])
+      write_profile(first_entry + j, boundary::profile(profile_weights[j]));
+
+    foreach (profile_weights[j]) begin
+      select_profile(first_entry + j);
+      send_stream(2, STYLE_REALISTIC, PATTERN_EVERY);
+      foreach (boundary::weights[i])
+        if (boundary::weights[i] == profile_weights[j])
+          for (int swap = 0; swap < POLARIZATIONS; swap++) begin
+            vector = '0;
+            for (int p = 0; p < POSITIONS; p++)
+              for (int polarization = 0; polarization < POLARIZATIONS; polarization++)
+                for (int component = 0; component < 2; component++) begin
+                  value = boundary::values[4*i + 2*(polarization ^ swap) + component];
+                  sample_value = boundary::input_for(value);
+                  if (sample_value == OPEN)
+                    fail($sformatf("no input sample filters to %0d", value));
+                  vector = reference::set_sample(vector, p, polarization, component, sample_value);
+                end
+            send(vector);
+          end
+      idle(1);
+    end
     trail(STYLE_REALISTIC);
   endtask
 
@@ -1459,6 +1659,7 @@ module dbp_tb;
       fail("the search found too few samples that round a tie in the rotation");
     idle(1);
     trail(STYLE_FULL);
+    send_boundary_cases(12);
 
     if (board.events_seen.filter_tie_positive == 0 || board.events_seen.filter_tie_negative == 0
         || board.events_seen.filter_saturation_high == 0 || board.events_seen.filter_saturation_low == 0
@@ -1757,7 +1958,7 @@ module dbp_tb;
     $display("INFO run %s, seed %0d, clk period %0.4f ns, %0d positions", test_name, seed, period_ns, POSITIONS);
 
     case (test_name)
-      "reset_offsets": watchdog_ns = 200000.0;
+      "reset_offsets": watchdog_ns = 500000.0;
       "empty_edge", "profile_switch", "cfg_reset", "core_reset": watchdog_ns = 50000.0;
       default: watchdog_ns = 30000.0;
     endcase
