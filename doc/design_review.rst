@@ -119,8 +119,10 @@ fix.
      - Two plain flops follow each reset synchronizer, and only the last one
        resets the other registers of the domain, so its assertion is
        synchronous too.
-     - ``reset_offsets`` run, which reads back every stored profile after
-       each reset, and the clock-domain crossing check of sign-off
+     - ``reset_offsets`` run, which asserts the reset at 95 phases around a
+       write to profile 127 and checks that 127 holds the staged profile and
+       that 112 and the entries one bit away from 127 are unchanged, and the
+       clock-domain crossing check of sign-off
    * - R10
      - A core reset alone while the acknowledge of a served read was still in
        the configuration side's synchronizer. The reset had cleared the
