@@ -15,10 +15,24 @@ all: tile top
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: abstract-tile check-floorplan early-tile check-route-tile check-floorplan-top early-top place-top cts-top route-top \
+ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile check-route-tile check-floorplan-top early-top place-top cts-top route-top \
     check-route-top top check-final-top
 
 include $(ROOT)/tools/tools.mk
+
+# model and bench
+# The model is checked against hand-worked values, and the case files against a fresh run of their generator. The
+# bench runs at both levels under sign-off, with the mutants.
+.PHONY: check-model function-top function-tile
+check-model:
+	cd $(ROOT) && python3 tests/test_model.py
+	cd $(ROOT) && python3 model/gen_cases.py --check
+
+function-top:
+	cd $(ROOT) && signoff run signoff/dbp_top.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function_top
+
+function-tile:
+	cd $(ROOT) && signoff run signoff/dbp_tile.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function_tile
 
 # content hashes
 # $(call content_hash,STAMP,FILES,VARIABLES) writes the stamp only when the files' content or the variables' values

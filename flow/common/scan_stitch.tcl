@@ -94,9 +94,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $input disconnect
         $input connect $net
     } else {
+        # The port buffering ran while a tie drove this output, so the chain end gets its own port buffer here.
         set tied $out_net
         if {$out_net ne "NULL"} { $scan_out disconnect }
-        $scan_out connect $net
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        set port_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
+        set pin [lindex [$scan_out getBPins] 0]
+        $buffer setLocation [[$pin getBBox] xMin] [[$pin getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        global_connect
     }
     if {$tied ne "NULL"} {
         set sinks 0
