@@ -34,3 +34,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_cfg.request_q"]
+reason = "the register port's request, raised in the cfg_clk domain and held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_core.acknowledge_q", "u_port_core.ready_q"]
+reason = "the core's acknowledge and its ready flag after a core reset, both levels held for many cfg_clk cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_cfg.held_address_q", "u_port_cfg.held_write_q", "u_port_cfg.held_data_q"]
+reason = "address, write flag and data stay stable while the request is high, and the core reads them only under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_core.read_data_q"]
+reason = "the core's read data stays stable while its acknowledge is high, and the cfg_clk side takes it only under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "each reset pin is asserted asynchronously into its own two-flop synchronizer"
