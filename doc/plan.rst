@@ -442,13 +442,14 @@ specification gives the outcome of every access across each reset.
 Floorplan
 =========
 
-The die is about 380 by 250 um, close to 3:2. Tiles are about 80 by 100 um at
-66% utilization and stand in two rows of four on either side of a horizontal
-spine about 42 um tall. The upper row is placed R0 and the lower row MX, so
-both rows face the spine with the tile's south edge. Two rows and the spine
-take 242 um of the height. Four tiles and three channels of at most 12 um take
-356 um of the width, which leaves about 12 um on each side for the input and
-output registers.
+The tile outline is fixed from the first placed tile at 74.034 by 97.740 um,
+66% of its core taken by the synthesized cells. The tiles stand in two rows of
+four on either side of a horizontal spine 42.24 um tall. The upper row is
+placed R0 and the lower row MX, so both rows face the spine with the tile's
+south edge. The die is 370.632 by 243.12 um (1.52:1). Its width is four tiles,
+three channels of 11.52 um and two margins of 19.968 um for the input and
+output registers and the links that cross the spine. Its height is two tiles,
+the spine, 4.32 um below the lower row and 1.08 um above the upper row.
 
 .. code-block:: text
 
@@ -508,7 +509,9 @@ their function.
      - south, at the center
 
 Tiles route on M1 to M6 and leave one third of the M6 tracks free, in bands,
-for the top's buses over them. The top routes up to M7 and uses M8 and M9 for
+for the top's buses over them. The bands are nine horizontal strips of
+3.62 um, the first from 3.62 um above the tile's south edge, repeating every
+10.86 um. The top routes up to M7 and uses M8 and M9 for
 power. With a third of M6 taken, the neighbour exchange, the broadcast and the
 1,024 bits of sample traffic compete for M5.
 
