@@ -125,3 +125,25 @@ clean-tile:
 	rm -rf $(TILE_DIR) $(BUILD)/synth/dbp_tile.*
 
 -include flow/dbp_top/top.mk
+
+# pictures for the README and the run records, from the placed and the routed top
+.PHONY: pictures
+ASAP7_CELL_LEFS = $(wildcard $(ASAP7_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef \
+    $(ASAP7_LEF_DIR)/fakeram7_128x64.lef
+pictures: $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/6_final.def
+	mkdir -p $(ROOT)/runs/pictures
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_RESULTS)/3_place.def $(ROOT)/runs/pictures/top_placed.png \
+	    $(TILE_ABSTRACT)/dbp_tile.lef $(ASAP7_CELL_LEFS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TOP_RESULTS)/6_final.def $(ROOT)/runs/pictures/top_routed.png \
+	    $(TILE_ABSTRACT)/dbp_tile.lef $(ASAP7_CELL_LEFS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(TILE_RESULTS)/6_final.def $(ROOT)/runs/pictures/tile_routed.png \
+	    $(ASAP7_CELL_LEFS)
+
+# scan shift and four-state runs
+# Both simulate the routed netlists of the last layout run, and the four-state run the top's RTL as well.
+.PHONY: scan-shift four-state
+scan-shift:
+	BUILD=$(BUILD) NUM_THREADS=4 $(ROOT)/tools/scan_shift.sh all
+
+four-state:
+	BUILD=$(BUILD) NUM_THREADS=4 $(ROOT)/tools/four_state.sh all
