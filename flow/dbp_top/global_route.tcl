@@ -61,6 +61,73 @@ foreach inst [$block getInsts] {
 }
 puts "pin faces: $stops M6 stops past the tiles' M5 pins"
 
+# holes beside the tiles' M5 pins
+# The tile's abstract merges its M5 wiring into obstructions microns wide, and the router keeps the 72 nm of wide
+# metal from them. Where a hole in them ends closer than that beside a pin on the tile's edge, with the obstruction
+# unbroken down to the pin's row, any wire into the pin is a marker, though the tile's own metal there is one 24 nm
+# wire. Such a hole is closed in the top's copy of the tile view, from its edge to 72 nm past the pin, if it begins
+# within 2 um of the edge; the router's check looks about 1.3 um in.
+set master [[ord::get_db] findMaster dbp_tile]
+set height [$master getHeight]
+set reach [ord::microns_to_dbu 0.072]
+set inside [ord::microns_to_dbu 2.0]
+set covers [lmap box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M5"} continue
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set fills {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] ne "M5"} continue
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] px0 py0 px1 py1
+            if {$py0 != 0 && $py1 != $height} continue
+            foreach cover $covers {
+                lassign $cover x0 y0 x1 y1
+                if {$x1 < $px0 && $px0 - $x1 < $reach} {
+                    set column [expr {$x1 - 1}]
+                    set fill [list $x1 $y0 [expr {$px1 + $reach}] $y1]
+                } elseif {$x0 > $px1 && $x0 - $px1 < $reach} {
+                    set column $x0
+                    set fill [list [expr {$px0 - $reach}] $y0 $x0 $y1]
+                } else {
+                    continue
+                }
+
+                # obstruction along the hole's edge from the pin's row
+                if {$py0 == 0} {
+                    set from 0
+                    set to $y0
+                } else {
+                    set from $y1
+                    set to $height
+                }
+                if {$to - $from > $inside} continue
+                set spans [lmap other $covers {
+                    lassign $other ox0 oy0 ox1 oy1
+                    if {$ox0 > $column || $ox1 < $column + 1} continue
+                    list $oy0 $oy1
+                }]
+                set reached $from
+                foreach span [lsort -integer -index 0 $spans] {
+                    lassign $span low high
+                    if {$low > $reached} break
+                    set reached [expr {max($reached, $high)}]
+                }
+                if {$reached >= $to} {
+                    lappend fills $fill
+                }
+            }
+        }
+    }
+}
+set fills [lsort -unique $fills]
+foreach fill $fills {
+    odb::dbBox_create $master $m5 {*}$fill
+}
+puts "pin faces: [llength $fills] holes closed beside the tiles' M5 pins"
+
 # layer adjustments
 # The stock adjustment keeps a quarter of every layer back for the detailed router. The top's own cells are few and
 # sparse beside the tiles, so the router needs less in reserve, while the buses along the spine need the tracks.
