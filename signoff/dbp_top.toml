@@ -30,10 +30,10 @@ gds = "build/dbp_tile/results/6_final.gds"
 lib = { slow = "build/dbp_tile/abstract/dbp_tile_slow.lib", fast = "build/dbp_tile/abstract/dbp_tile_fast.lib", typical = "build/dbp_tile/abstract/dbp_tile_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "dbp_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, so each tile's scan inputs come from the last top flop of its chain in place of the scan_in port, and they are read only with scan_en at 1"
 
 # register port crossings
 [[crossing]]
