@@ -1,0 +1,122 @@
+====
+Runs
+====
+
+Each row is one layout or sign-off run that decided something. Slack is in
+ps at the slow corner (SS) unless marked, hold at the fast corner (FF).
+Figures of the flow are its own extraction and timing, not sign-off's, unless
+the stage says sign-off. Every figure at the top rests on the tile's abstract
+and on the SRAMs' typical-only models, so the SRAM paths are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 9 9 9 10 9 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First synthesis <01-first-synthesis.rst>`_, tile
+     - 569bee1
+     - synthesis
+     - +3 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 3,995 (27,360 cells)
+   * - `First synthesis <01-first-synthesis.rst>`_, top
+     - ce4c25c
+     - synthesis
+     - +27 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - own cells 5,626
+   * - `Tile placement <02-tile-placement.rst>`_, first
+     - 5071029
+     - detailed routing
+     - placed -23.3, routed -1.20
+     - placed -572.4, routed -2.05
+     - +4.97
+     - 0
+     - 0
+     - 4,721 (69%)
+   * - `Tile send registers <02-tile-placement.rst>`_
+     - 4b15d2c
+     - detailed routing
+     - placed -23.9, routed -2.62
+     - placed -153.7, routed -11.78
+     - +5.35
+     - 0
+     - 0
+     - 4,895 (71%)
+   * - `Top placement <03-top-placement.rst>`_, scan_en timed
+     - 5071029
+     - placement
+     - -117.8
+     - -739.7
+     - not read
+     - not routed
+     - not routed
+     - die 360.6 x 243.1
+   * - `Top placement <03-top-placement.rst>`_, scan_en held
+     - 648902b
+     - clock tree
+     - placed +83.1, tree +44.1
+     - 0
+     - +5.4
+     - not routed
+     - not routed
+     - die 360.6 x 243.1
+   * - `Top routing <04-top-routing.rst>`_, tile rebuilt
+     - 648902b
+     - detailed routing
+     - tile +2.6, top +85.8 (estimate)
+     - 0
+     - tile +5.6, top +7.4
+     - 126 edges in the reserve
+     - tile 0, top 2,799
+     - die 370.6 x 243.1
+   * - `Tile sign-off <05-tile-signoff.rst>`_, first
+     - 648902b
+     - sign-off
+     - +9.3 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 4,863 cells area, 71.2%
+   * - `Tile sign-off <05-tile-signoff.rst>`_, second
+     - 9cda72b
+     - sign-off
+     - -3.9 (sign-off)
+     - -29.0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 4,865 cells area, 71.3%
+   * - `Top routed clean <06-top-route-clean.rst>`_
+     - 5b11d40
+     - GDS
+     - +73.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - die 370.6 x 243.1
+   * - `Top sign-off <07-top-signoff.rst>`_
+     - 5b11d40
+     - sign-off
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0
+     - die 370.6 x 243.1
