@@ -1,6 +1,6 @@
-=====================================
+======================================
 First synthesis and positions per tile
-=====================================
+======================================
 
 Both levels were synthesized at full size at the slow corner, with registers
 and clock gates kept, from commit 569bee1 (tile) and ce4c25c (top). The

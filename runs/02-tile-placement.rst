@@ -1,6 +1,6 @@
-======================================
+=======================================
 Tile placement and neighbour send ports
-======================================
+=======================================
 
 The first tile layout (commit 5071029) placed at 66% utilization on a die of
 74.034 x 97.740 um, with the M6 bands free for the top, and was taken through

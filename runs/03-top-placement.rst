@@ -1,6 +1,6 @@
-===============================
+=============================
 Top placement and scan enable
-===============================
+=============================
 
 The top was placed on the routed tile's abstract (outline 74.034 x 97.740 um)
 in a die of 360.648 x 243.12 um (ratio 1.48), with the two tile rows facing

@@ -1,6 +1,6 @@
-====================================
+=====================================
 First routing of the top on its tiles
-====================================
+=====================================
 
 The top was taken through the clock tree and detailed routing on the abstract
 of the rebuilt tile (commit 648902b). The tile routed with no router marker and

@@ -1,6 +1,6 @@
-=====================
+===================
 First tile sign-off
-=====================
+===================
 
 The first whole sign-off of the tile ran on the layout of commit 648902b, with
 every mode at every corner, and ended in SIGNOFF FAIL with 25 checks passed

@@ -21,7 +21,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - Overflow
      - DRC
      - Area (um2)
-   * - `First synthesis <01-first-synthesis.rst>`_, tile
+   * - `First synthesis <01-first-synthesis.rst>`__, tile
      - 569bee1
      - synthesis
      - +3 (estimate)
@@ -30,7 +30,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not routed
      - not routed
      - 3,995 (27,360 cells)
-   * - `First synthesis <01-first-synthesis.rst>`_, top
+   * - `First synthesis <01-first-synthesis.rst>`__, top
      - ce4c25c
      - synthesis
      - +27 (estimate)
@@ -39,7 +39,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not routed
      - not routed
      - own cells 5,626
-   * - `Tile placement <02-tile-placement.rst>`_, first
+   * - `Tile placement <02-tile-placement.rst>`__, first
      - 5071029
      - detailed routing
      - placed -23.3, routed -1.20
@@ -48,7 +48,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - 4,721 (69%)
-   * - `Tile send registers <02-tile-placement.rst>`_
+   * - `Tile send registers <02-tile-placement.rst>`__
      - 4b15d2c
      - detailed routing
      - placed -23.9, routed -2.62
@@ -57,7 +57,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - 4,895 (71%)
-   * - `Top placement <03-top-placement.rst>`_, scan_en timed
+   * - `Top placement <03-top-placement.rst>`__, scan_en timed
      - 5071029
      - placement
      - -117.8
@@ -66,7 +66,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not routed
      - not routed
      - die 360.6 x 243.1
-   * - `Top placement <03-top-placement.rst>`_, scan_en held
+   * - `Top placement <03-top-placement.rst>`__, scan_en held
      - 648902b
      - clock tree
      - placed +83.1, tree +44.1
@@ -75,7 +75,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not routed
      - not routed
      - die 360.6 x 243.1
-   * - `Top routing <04-top-routing.rst>`_, tile rebuilt
+   * - `Top routing <04-top-routing.rst>`__, tile rebuilt
      - 648902b
      - detailed routing
      - tile +2.6, top +85.8 (estimate)
@@ -84,7 +84,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 126 edges in the reserve
      - tile 0, top 2,799
      - die 370.6 x 243.1
-   * - `Tile sign-off <05-tile-signoff.rst>`_, first
+   * - `Tile sign-off <05-tile-signoff.rst>`__, first
      - 648902b
      - sign-off
      - +9.3 (sign-off)
@@ -93,7 +93,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - 4,863 cells area, 71.2%
-   * - `Tile sign-off <05-tile-signoff.rst>`_, second
+   * - `Tile sign-off <05-tile-signoff.rst>`__, second
      - 9cda72b
      - sign-off
      - -3.9 (sign-off)
@@ -102,7 +102,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - 4,865 cells area, 71.3%
-   * - `Top routed clean <06-top-route-clean.rst>`_
+   * - `Top routed clean <06-top-route-clean.rst>`__
      - 5b11d40
      - GDS
      - +73.8
@@ -111,7 +111,7 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - die 370.6 x 243.1
-   * - `Top sign-off <07-top-signoff.rst>`_
+   * - `Top sign-off <07-top-signoff.rst>`__
      - 5b11d40
      - sign-off
      - met (sign-off)
