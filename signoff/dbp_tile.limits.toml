@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# 66% utilization of the placed cells at RTL freeze (4,616 um2), with the core ring
+[[goal]]
+figure = "die_area_um2"
+max = 7370

@@ -74,3 +74,8 @@ max = 26
 [[goal]]
 figure = "bench_throughput_msps"
 min = 21250
+
+# eight tiles at 66% utilization, the channels, the spine and the port margins
+[[goal]]
+figure = "die_area_um2"
+max = 91400
