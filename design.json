@@ -73,7 +73,7 @@
       "+test=cfg_reset +seed=9",
       "+test=reset_offsets +seed=10",
       "+test=saturation +seed=11",
-      "+test=model_cases +seed=12"
+      "+test=host_order +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -197,18 +197,17 @@ An access is a four-phase handshake on ``cfg_clk``.
 #. The host raises ``cfg_req`` with ``cfg_addr``, ``cfg_write`` and
    ``cfg_wdata`` stable, and keeps them stable while ``cfg_req`` is high.
 #. The block raises ``cfg_ack`` when the access is done. For a read,
-   ``cfg_rdata`` is valid from the edge that raises ``cfg_ack`` until
-   ``cfg_ack`` falls. Its value at other times is not specified.
+   ``cfg_rdata`` is valid from the edge that raises ``cfg_ack``.
 #. The host drops ``cfg_req`` after it has seen ``cfg_ack`` high.
 #. The block drops ``cfg_ack`` after it has seen ``cfg_req`` low.
 
 The host raises the next ``cfg_req`` only after it has seen ``cfg_ack`` low.
 The block serves one access at a time. A request that rises while the
 previous access is still completing inside the block is held and served
-after it. With the core ready, an access takes at most 10 ``cfg_clk`` cycles
-from the edge that first samples ``cfg_req`` high to the edge that raises
-``cfg_ack``. The inputs are sampled with 5 ns of input delay and the outputs
-are valid 5 ns after the edge.
+after it, provided ``cfg_req`` stays high. With the core ready, an access
+takes at most 10 ``cfg_clk`` cycles from the edge that first samples
+``cfg_req`` high to the edge that raises ``cfg_ack``. The inputs are sampled
+with 5 ns of input delay and the outputs are valid 5 ns after the edge.
 
 All addressable registers are in the core domain. Every address not in the
 table reads 0, ignores writes and is acknowledged. Fields not listed read 0
@@ -285,6 +284,64 @@ A profile is loaded by writing ``PROFILE_DATA0`` to ``PROFILE_DATA2`` and then
 ``PROFILE_DATA2`` reads a stored profile back. The profile_valid bit and the
 selected index change when the select is served, and ``ACTIVE_DATA0`` to
 ``ACTIVE_DATA2`` change when ``profile_q`` loads.
+
+The port samples ``cfg_req`` at every rising ``cfg_clk`` edge. It takes a
+request at an edge that samples ``cfg_req`` high while the port is free. The
+port is free when no access is in flight, ``cfg_ack`` was low before the edge,
+and the core has dropped its acknowledge of the last access, which it has done
+by the third edge after the one that raised ``cfg_ack``. ``cfg_addr``,
+``cfg_write`` and ``cfg_wdata`` are sampled at the edge that takes the request
+and at no other. A request that was taken is performed once, whatever
+``cfg_req`` does after it, except where a core reset serves it again as the
+Resets section describes. The edge at which the access completes raises
+``cfg_ack``, even with ``cfg_req`` low, and for a read it loads
+``cfg_rdata``. ``cfg_rdata`` changes at no other edge, and a configuration
+reset clears it. ``cfg_ack`` falls at the first later edge that
+samples ``cfg_req`` low.
+
+These rules also fix the outcome when the host breaks the four-phase order,
+for example after a reset of its own. Nothing is left undefined at the pins.
+Only the completing edge depends on the block, within the limit above.
+
+.. list-table:: Host out of order
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Host
+     - Outcome
+   * - drops ``cfg_req`` after the port took the request and before
+       ``cfg_ack`` rises, and keeps it low until ``cfg_ack`` falls
+     - The access is performed once. ``cfg_ack`` is high for one cycle, from
+       the completing edge to the next.
+   * - drops ``cfg_req`` after the port took the request and before
+       ``cfg_ack`` rises, and raises it again for any access before
+       ``cfg_ack`` falls
+     - The first access is performed once and the second is not performed.
+       ``cfg_ack`` rises at the completing edge of the first and stays high
+       until an edge samples ``cfg_req`` low, so the host takes it as the
+       acknowledge of the second. ``cfg_rdata`` holds the data of the first
+       access if it is a read, and otherwise the data of the last read.
+   * - keeps ``cfg_req`` high after ``cfg_ack`` rises
+     - No second access starts. ``cfg_ack`` and ``cfg_rdata`` hold until an
+       edge samples ``cfg_req`` low.
+   * - drops ``cfg_req`` after ``cfg_ack`` rises and raises it again before
+       it has seen ``cfg_ack`` low
+     - If no edge samples ``cfg_req`` low, this is the case above. Otherwise
+       ``cfg_ack`` falls at the first edge that does, and the new request is
+       held until the port is free and performed once, with its own
+       ``cfg_ack``.
+   * - raises ``cfg_req`` and drops it again before an edge at which the port
+       is free
+     - The request is ignored. No access is made and no ``cfg_ack`` follows.
+   * - changes ``cfg_addr``, ``cfg_write`` or ``cfg_wdata`` while ``cfg_req``
+       is high
+     - The access uses the values sampled at the edge that took the request.
+
+A host that drops ``cfg_req`` early cannot tell from the pins whether the port
+took the request. With the core ready, a taken access completes within 10
+cycles and the port is free three edges later. A host that keeps ``cfg_req``
+low for 12 cycles after dropping it therefore has its next request performed,
+with a ``cfg_ack`` of its own.
 
 Resets
 ======

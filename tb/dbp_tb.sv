@@ -381,12 +381,16 @@ module dbp_tb;
   int acks_in_request = 0;
   real request_time = 0.0;
   real ack_seen_time = 0.0;
+  bit dropped_early = 1'b0;
 
   always @(negedge cfg_clk) begin
     bit cfg_in_reset;
     cfg_in_reset = cfg_rst_n !== 1'b1 || cfg_edge <= cfg_rise_edge + DROPPED_EDGES;
+    if (cfg_req !== 1'b1 && request_previous && acks_in_request == 0 && !ack_previous)
+      dropped_early = 1'b1;
     if (cfg_req === 1'b1 && !request_previous) begin
       acks_in_request = 0;
+      dropped_early = 1'b0;
       request_time = last_request_time;
     end
     if (trace && (cfg_ack !== ack_previous || cfg_req !== request_previous))
@@ -396,12 +400,14 @@ module dbp_tb;
       acks_seen++;
       ack_seen_time = $realtime;
 
-      // a configuration reset acts a few edges after its pin falls, and the host drops its request at once
-      if (cfg_req !== 1'b1 && cfg_edge - cfg_fall_edge >= RESET_SETTLE_EDGES)
+      // A configuration reset acts a few edges after its pin falls, and the host drops its request at once. A
+      // request dropped before its acknowledge is still completed, with cfg_req low.
+      if (cfg_req !== 1'b1 && !dropped_early && cfg_edge - cfg_fall_edge >= RESET_SETTLE_EDGES)
         fail("cfg_ack rose with no request");
       else if (acks_in_request > 0)
         fail("a second cfg_ack for one request");
       acks_in_request++;
+      dropped_early = 1'b0;
 
       // with the core ready an access takes at most ten cycles from the edge that first samples the request
       if (rst_n === 1'b1 && core_fall_time < core_rise_time
@@ -557,6 +563,108 @@ module dbp_tb;
     if ((data & mask) !== (expected & mask))
       fail($sformatf("read of %s (%h) gave %h, expected %h under mask %h", what, address, data, expected, mask));
   endtask
+
+  // The register port at its pins, edge by edge. The edge at which an access completes is taken from the block
+  // and only its bound is checked. Only the registers below are modelled, so a run that turns the model on keeps
+  // to them.
+  localparam logic [7:0] ADDRESS_UNMAPPED = 8'h40;
+  localparam int PORT_FREE_EDGES = 3;
+
+  bit port_model_on = 1'b0;
+  bit port_in_flight = 1'b0;
+  bit port_ack = 1'b0;
+  longint port_taken_edge = 0;
+  longint port_completed_edge = 0;
+  logic [7:0] port_address;
+  bit port_write;
+  logic [31:0] port_data;
+  logic [31:0] port_rdata;
+  int port_takes = 0;
+  int port_completions = 0;
+  profile_t staging_shadow;
+
+  function automatic logic [31:0] port_register(logic [7:0] address);
+    case (address)
+      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_PROFILE_DATA0: return staging_shadow[31:0];
+      ADDRESS_PROFILE_DATA1: return staging_shadow[63:32];
+      ADDRESS_PROFILE_DATA2: return 32'(staging_shadow[PROFILE_BITS-1:64]);
+      ADDRESS_PROFILE_WRITE, ADDRESS_PROFILE_READ, ADDRESS_UNMAPPED: return '0;
+      default: begin
+        fail($sformatf("the port model holds no register at %h", address));
+        return 'x;
+      end
+    endcase
+  endfunction
+
+  function automatic void port_register_write(logic [7:0] address, logic [31:0] data);
+    int index;
+    index = int'(data[PROFILE_INDEX_BITS-1:0]);
+    case (address)
+      ADDRESS_PROFILE_DATA0: staging_shadow[31:0] = data;
+      ADDRESS_PROFILE_DATA1: staging_shadow[63:32] = data;
+      ADDRESS_PROFILE_DATA2: staging_shadow[PROFILE_BITS-1:64] = data[PROFILE_BITS-65:0];
+      ADDRESS_PROFILE_WRITE: begin
+        store_shadow[index] = staging_shadow;
+        store_known[index] = 1'b1;
+      end
+      ADDRESS_PROFILE_READ: begin
+        if (!store_known[index])
+          fail($sformatf("the port model reads profile %0d, which was never written", index));
+        staging_shadow = store_shadow[index];
+      end
+      ADDRESS_ID, ADDRESS_UNMAPPED: begin
+      end
+      default: fail($sformatf("the port model holds no register at %h", address));
+    endcase
+  endfunction
+
+  // sampled where the inputs are still those of the last rising edge
+  always @(negedge cfg_clk) begin
+    bit request;
+    bit acknowledged;
+    bit completion;
+    bit take;
+    if (port_model_on) begin
+      request = cfg_req === 1'b1;
+      acknowledged = cfg_ack === 1'b1;
+
+      // a request is taken when no access is in flight, cfg_ack is low and the core has dropped its acknowledge
+      take = request && !port_in_flight && !port_ack && cfg_edge >= port_completed_edge + PORT_FREE_EDGES;
+      completion = port_in_flight && acknowledged;
+      if (cfg_ack !== (completion || (port_ack && request)))
+        fail($sformatf("cfg_ack is %b after cfg_clk edge %0d, where the port's rules give %b", cfg_ack, cfg_edge,
+                       completion || (port_ack && request)));
+      if (port_in_flight && !completion && cfg_edge - port_taken_edge >= ACCESS_CYCLES_LIMIT) begin
+        fail($sformatf("the access to %h taken at cfg_clk edge %0d did not complete within %0d cycles", port_address,
+                       port_taken_edge, ACCESS_CYCLES_LIMIT));
+        port_in_flight = 1'b0;
+      end
+
+      if (completion) begin
+        port_in_flight = 1'b0;
+        port_completed_edge = cfg_edge;
+        port_completions++;
+        if (port_write)
+          port_register_write(port_address, port_data);
+        else
+          port_rdata = port_register(port_address);
+      end
+      if (cfg_rdata !== port_rdata)
+        fail($sformatf("cfg_rdata is %h after cfg_clk edge %0d, where the port's rules give %h", cfg_rdata, cfg_edge,
+                       port_rdata));
+
+      if (take) begin
+        port_in_flight = 1'b1;
+        port_taken_edge = cfg_edge;
+        port_address = cfg_addr;
+        port_write = cfg_write === 1'b1;
+        port_data = cfg_wdata;
+        port_takes++;
+      end
+      port_ack = acknowledged;
+    end
+  end
 
   task automatic write_profile(int index, profile_t profile);
     cfg_write_register(ADDRESS_PROFILE_DATA0, profile[31:0]);
@@ -1156,6 +1264,11 @@ module dbp_tb;
     select_profile(96);
     send_impulses(1);
     trail(STYLE_ZERO);
+
+    // the model's own case files, each from a core reset
+    core_reset(5);
+    wait_ready_after_reset();
+    replay_model_cases();
   endtask
 
   task automatic run_core_reset();
@@ -1536,6 +1649,317 @@ module dbp_tb;
     $display("INFO %0d core resets across a PROFILE_WRITE, %0.3f ns apart", trials, step_ns);
   endtask
 
+  // the host out of the four-phase order, checked edge by edge by the port model
+  localparam int HOST_QUIET_CYCLES = 12;
+  localparam int HOST_AFTER_ACK = -1;
+  localparam int HOST_NONE = -1;
+  localparam int HOST_ENTRY = 100;
+
+  typedef struct {
+    logic [7:0] address;
+    bit write;
+    logic [31:0] data;
+  } access_t;
+
+  int host_cases = 0;
+
+  task automatic host_edge(output bit acknowledged);
+    @(negedge cfg_clk);
+    acknowledged = cfg_ack === 1'b1;
+  endtask
+
+  task automatic host_drive(bit request, access_t access);
+    #(DRIVE_DELAY_NS);
+    if (request && cfg_req !== 1'b1) begin
+      request_cfg_edge = cfg_edge;
+      last_request_time = $realtime;
+    end
+    cfg_req = request;
+    cfg_addr = access.address;
+    cfg_write = access.write;
+    cfg_wdata = access.data;
+  endtask
+
+  // cfg_req as it is, until the host sees cfg_ack high
+  task automatic host_wait_ack(access_t access);
+    bit acknowledged;
+    int waited;
+    waited = 0;
+    do begin
+      host_edge(acknowledged);
+      if (++waited > CFG_TIMEOUT_CYCLES) begin
+        fail($sformatf("no cfg_ack for the request to %h", access.address));
+        break;
+      end
+    end while (!acknowledged);
+  endtask
+
+  // a request held until cfg_ack and extra edges more, then dropped until cfg_ack is seen low
+  task automatic host_legal(access_t access, int extra);
+    bit acknowledged;
+    host_drive(1'b1, access);
+    host_wait_ack(access);
+    repeat (extra)
+      host_edge(acknowledged);
+    host_drive(1'b0, access);
+    do
+      host_edge(acknowledged);
+    while (acknowledged);
+  endtask
+
+  function automatic access_t host_access(int kind);
+    access_t access;
+    access.data = stimulus::word();
+    case (kind)
+      0: begin
+        access.address = ADDRESS_PROFILE_DATA0;
+        access.write = 1'b0;
+      end
+      1: begin
+        access.address = ADDRESS_ID;
+        access.write = 1'b0;
+      end
+      2: begin
+        access.address = ADDRESS_PROFILE_DATA0;
+        access.write = 1'b1;
+      end
+      3: begin
+        access.address = ADDRESS_PROFILE_WRITE;
+        access.write = 1'b1;
+        access.data = 32'(HOST_ENTRY + stimulus::range(0, 2));
+      end
+      4: begin
+        access.address = ADDRESS_PROFILE_READ;
+        access.write = 1'b1;
+        access.data = 32'(HOST_ENTRY + stimulus::range(0, 2));
+      end
+      5: begin
+        access.address = ADDRESS_PROFILE_DATA1;
+        access.write = 1'b1;
+      end
+      default: begin
+        access.address = ADDRESS_PROFILE_DATA2;
+        access.write = 1'b0;
+      end
+    endcase
+    return access;
+  endfunction
+
+  function automatic string host_describe(access_t access);
+    return $sformatf("%s %h", access.write ? "write of" : "read of", access.address);
+  endfunction
+
+  // Leaves cfg_rdata holding a value that the first access cannot read, so a read that is lost or not loaded
+  // shows, and waits until the port is free.
+  task automatic host_prime(access_t first);
+    logic [31:0] data;
+    bit acknowledged;
+    cfg_write_register(ADDRESS_PROFILE_DATA0, stimulus::word() | 32'h8000_0000);
+    cfg_read_register(first.address == ADDRESS_ID ? ADDRESS_PROFILE_DATA0 : ADDRESS_ID, data);
+    repeat (PORT_FREE_EDGES)
+      host_edge(acknowledged);
+  endtask
+
+  task automatic host_read_back(access_t access, string what);
+    if (access.address == ADDRESS_PROFILE_WRITE) begin
+      check_entry(int'(access.data[PROFILE_INDEX_BITS-1:0]), store_shadow[access.data[PROFILE_INDEX_BITS-1:0]], what);
+    end else if (access.write || access.address == ADDRESS_PROFILE_READ) begin
+      cfg_read_expect(ADDRESS_PROFILE_DATA0, port_register(ADDRESS_PROFILE_DATA0), '1, {what, ", PROFILE_DATA0"});
+      cfg_read_expect(ADDRESS_PROFILE_DATA1, port_register(ADDRESS_PROFILE_DATA1), '1, {what, ", PROFILE_DATA1"});
+      cfg_read_expect(ADDRESS_PROFILE_DATA2, port_register(ADDRESS_PROFILE_DATA2), '1, {what, ", PROFILE_DATA2"});
+    end
+  endtask
+
+  task automatic host_expect(int takes_before, int completions_before, int takes, string what);
+    bit acknowledged;
+    repeat (HOST_QUIET_CYCLES)
+      host_edge(acknowledged);
+    host_cases++;
+    if (port_takes - takes_before != takes || port_completions - completions_before != takes)
+      fail($sformatf("%s: %0d accesses taken and %0d completed, where %0d of each were expected", what,
+                     port_takes - takes_before, port_completions - completions_before, takes));
+  endtask
+
+  // The first access is dropped after high edges, before its cfg_ack. A second request, if any, rises after gap low
+  // edges, or as soon as the host sees cfg_ack, and is held until the host sees cfg_ack.
+  task automatic host_drop_early(int first_kind, int high, int second_kind, int gap);
+    access_t first;
+    access_t second;
+    bit acknowledged;
+    bit seen_high;
+    bit seen_fall;
+    int takes;
+    int completions;
+    string what;
+    first = host_access(first_kind);
+    second = host_access(second_kind == HOST_NONE ? 5 : second_kind);
+    what = second_kind == HOST_NONE
+           ? $sformatf("%s dropped after %0d edges", host_describe(first), high)
+           : $sformatf("%s dropped after %0d edges, then %s after %0d low edges", host_describe(first), high,
+                       host_describe(second), gap);
+    host_prime(first);
+    takes = port_takes;
+    completions = port_completions;
+
+    host_drive(1'b1, first);
+    for (int i = 0; i < high; i++) begin
+      host_edge(acknowledged);
+      if (acknowledged)
+        fail({what, ": cfg_ack rose before the host dropped cfg_req, so the case was not run"});
+      if (i + 1 < high)
+        host_drive(1'b1, first);
+    end
+    host_drive(1'b0, first);
+    if (second_kind == HOST_NONE) begin
+      host_expect(takes, completions, 1, what);
+      host_read_back(first, what);
+      return;
+    end
+
+    // the second request is a new access only if the host saw cfg_ack rise and fall before raising it
+    seen_high = 1'b0;
+    seen_fall = 1'b0;
+    if (gap == HOST_AFTER_ACK) begin
+      host_wait_ack(first);
+      seen_high = 1'b1;
+    end else begin
+      repeat (gap) begin
+        host_edge(acknowledged);
+        seen_fall |= seen_high && !acknowledged;
+        seen_high |= acknowledged;
+      end
+    end
+    host_drive(1'b1, second);
+    host_wait_ack(second);
+    repeat (stimulus::range(0, 3))
+      host_edge(acknowledged);
+    host_drive(1'b0, second);
+    host_expect(takes, completions, seen_fall ? 2 : 1, what);
+    host_read_back(first, what);
+    host_read_back(second, what);
+  endtask
+
+  // cfg_req held after cfg_ack rises, and then dropped for a single edge before a second request
+  task automatic host_late_drop(int first_kind, int second_kind);
+    access_t first;
+    access_t second;
+    bit acknowledged;
+    int takes;
+    int completions;
+    string what;
+    first = host_access(first_kind);
+    second = host_access(second_kind);
+    host_prime(first);
+    takes = port_takes;
+    completions = port_completions;
+    what = $sformatf("%s held after cfg_ack", host_describe(first));
+    host_legal(first, stimulus::range(1, 8));
+    host_expect(takes, completions, 1, what);
+
+    host_prime(first);
+    takes = port_takes;
+    completions = port_completions;
+    what = $sformatf("%s dropped for one edge after cfg_ack, then %s", host_describe(first), host_describe(second));
+    host_drive(1'b1, first);
+    host_wait_ack(first);
+    host_drive(1'b0, first);
+    host_edge(acknowledged);
+    host_drive(1'b1, second);
+    host_wait_ack(second);
+    host_drive(1'b0, second);
+    host_expect(takes, completions, 2, what);
+    host_read_back(first, what);
+    host_read_back(second, what);
+  endtask
+
+  // address, write flag and data changed while the request is high
+  task automatic host_change_inputs(int first_kind, int second_kind);
+    access_t first;
+    access_t second;
+    bit acknowledged;
+    int takes;
+    int completions;
+    string what;
+    first = host_access(first_kind);
+    second = host_access(second_kind);
+    what = $sformatf("%s changed to a %s while requested", host_describe(first), host_describe(second));
+    host_prime(first);
+    takes = port_takes;
+    completions = port_completions;
+    host_drive(1'b1, first);
+    host_edge(acknowledged);
+    host_drive(1'b1, second);
+    host_wait_ack(second);
+    host_drive(1'b0, second);
+    host_expect(takes, completions, 1, what);
+    host_read_back(first, what);
+    host_read_back(second, what);
+  endtask
+
+  // a request of one edge right after an access, before the port is free or just as it is
+  task automatic host_one_edge(int first_kind, int low_edges);
+    access_t previous;
+    access_t first;
+    bit acknowledged;
+    int takes;
+    int completions;
+    string what;
+    previous = host_access(6);
+    first = host_access(first_kind);
+    what = $sformatf("%s for one edge, %0d edges after cfg_ack rose", host_describe(first), low_edges + 1);
+    host_prime(first);
+    takes = port_takes;
+    completions = port_completions;
+    host_legal(previous, 0);
+    repeat (low_edges - 1)
+      host_edge(acknowledged);
+    host_drive(1'b1, first);
+    host_edge(acknowledged);
+    host_drive(1'b0, first);
+    host_expect(takes, completions, low_edges + 1 >= PORT_FREE_EDGES ? 2 : 1, what);
+    host_read_back(first, what);
+  endtask
+
+  task automatic run_host_order();
+    int gaps[4] = '{1, 2, HOST_AFTER_ACK, 12};
+    minimum_vectors = 150;
+    start_run();
+    repeat (PORT_FREE_EDGES + 1)
+      @(negedge cfg_clk);
+    #(DRIVE_DELAY_NS);
+    port_rdata = cfg_rdata;
+    port_ack = 1'b0;
+    port_in_flight = 1'b0;
+    port_completed_edge = cfg_edge - PORT_FREE_EDGES;
+    port_model_on = 1'b1;
+    for (int i = 0; i < 3; i++)
+      write_profile(HOST_ENTRY + i, stimulus::profile(1'b0));
+
+    for (int first_kind = 0; first_kind < 5; first_kind++) begin
+      for (int high = 1; high <= 2; high++)
+        host_drop_early(first_kind, high, HOST_NONE, 0);
+      for (int second_kind = 5; second_kind <= 6; second_kind++) begin
+        foreach (gaps[i])
+          host_drop_early(first_kind, i == 1 ? 2 : 1, second_kind, gaps[i]);
+        host_late_drop(first_kind, second_kind);
+      end
+      host_change_inputs(first_kind, first_kind == 0 ? 5 : 0);
+    end
+    for (int low_edges = 1; low_edges <= PORT_FREE_EDGES; low_edges++) begin
+      host_one_edge(2, low_edges);
+      host_one_edge(3, low_edges);
+    end
+    port_model_on = 1'b0;
+    $display("INFO %0d host orders, %0d accesses taken by the port model", host_cases, port_takes);
+
+    // the entries written out of order carry traffic
+    select_profile(HOST_ENTRY);
+    send_stream(120, STYLE_REALISTIC, PATTERN_EVERY);
+    select_profile(HOST_ENTRY + 1);
+    send_stream(60, STYLE_REALISTIC, PATTERN_EVERY);
+    trail(STYLE_REALISTIC);
+  endtask
+
   // rotation sums beside a rounding boundary, each case at every position in either polarization
   task automatic send_boundary_cases(int first_entry);
     int searched;
@@ -1846,6 +2270,12 @@ module dbp_tb;
   endtask
 
   task automatic run_model_cases();
+    minimum_vectors = 0;
+    start_run();
+    replay_model_cases();
+  endtask
+
+  task automatic replay_model_cases();
     vector_t inputs[$];
     vector_t expected[$];
     int count;
@@ -1859,8 +2289,7 @@ module dbp_tb;
     count = case_lengths[0];
     first_dropped = case_lengths[3];
     dropped = case_lengths[4];
-    minimum_vectors = 3 * count - dropped + case_lengths[1] + case_lengths[2];
-    start_run();
+    minimum_vectors += 3 * count - dropped + case_lengths[1] + case_lengths[2];
     write_profile(10, case_workload_profiles[0]);
     write_profile(20, case_workload_profiles[1]);
     write_profile(30, case_impulse_profile[0]);
@@ -1959,6 +2388,7 @@ module dbp_tb;
 
     case (test_name)
       "reset_offsets": watchdog_ns = 500000.0;
+      "host_order": watchdog_ns = 200000.0;
       "empty_edge", "profile_switch", "cfg_reset", "core_reset": watchdog_ns = 50000.0;
       default: watchdog_ns = 30000.0;
     endcase
@@ -1976,6 +2406,7 @@ module dbp_tb;
       "reset_offsets": run_reset_offsets();
       "saturation": run_saturation();
       "model_cases": run_model_cases();
+      "host_order": run_host_order();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();

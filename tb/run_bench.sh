@@ -24,7 +24,7 @@ runs=(
   "+test=cfg_reset +seed=9"
   "+test=reset_offsets +seed=10"
   "+test=saturation +seed=11"
-  "+test=model_cases +seed=12"
+  "+test=host_order +seed=13"
 )
 
 # The kit's behavioural clock gate is RVT only and the RTL uses the LVT cell, whose function is the same,
