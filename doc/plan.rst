@@ -443,13 +443,16 @@ Floorplan
 =========
 
 The tile outline is fixed from the first placed tile at 74.034 by 97.740 um,
-66% of its core taken by the synthesized cells. The tiles stand in two rows of
-four on either side of a horizontal spine 42.24 um tall. The upper row is
-placed R0 and the lower row MX, so both rows face the spine with the tile's
-south edge. The die is 370.632 by 243.12 um (1.52:1). Its width is four tiles,
-three channels of 11.52 um and two margins of 19.968 um for the input and
-output registers and the links that cross the spine. Its height is two tiles,
-the spine, 4.32 um below the lower row and 1.08 um above the upper row.
+66% of its core taken by the synthesized cells. A placed tile is taken on to
+the clock tree when its worst setup slack on placement estimates is -37 ps (5%
+of the period) or better, which repair after the tree is expected to recover.
+The tiles stand in two rows of four on either side of a horizontal spine 42.24
+um tall. The upper row is placed R0 and the lower row MX, so both rows face the
+spine with the tile's south edge. The die is 370.632 by 243.12 um (1.52:1). Its
+width is four tiles, three channels of 11.52 um and two margins of 19.968 um
+for the input and output registers and the links that cross the spine. Its
+height is two tiles, the spine, 4.32 um below the lower row and 1.08 um above
+the upper row.
 
 .. code-block:: text
 

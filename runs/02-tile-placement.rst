@@ -13,10 +13,10 @@ routing and extraction by the flow.
    west_power_out[..]   -10.48  (VIOLATED)
    east_sample_out[..]   -9.3   (VIOLATED)
 
-Placed WNS met the issue's bar of -37 ps, but 53 neighbour outputs missed
-their 20% budget. One register drove pins on both edges: the east-lane input
-register fed both ``west_sample_out`` slot 1 and ``east_sample_out`` slot 0,
-and the same held for the power registers and the forwarded samples. Such a
+Placed WNS met the plan's placement target of -37 ps, but 53 neighbour outputs
+missed their 20% budget. One register drove pins on both edges: the east-lane
+input register fed both ``west_sample_out`` slot 1 and ``east_sample_out`` slot
+0, and the same held for the power registers and the forwarded samples. Such a
 register sits between the two edges and its wire to the far edge eats the
 budget.
 

@@ -121,7 +121,7 @@ passes 13 of 13, and the deck judged no marker. The deck ran on 190 of the
 die's 950 windows, so the other windows were not checked by this run. The
 router, which now sees the tile's V4 cuts in its abstract, left no marker on
 the whole die. The one control mutant that survives (102) changes no output
-under legal host behaviour, as record 05's bench notes explain, and stays
+under legal host behaviour, as the bench's history explains, and stays
 listed.
 
 Flat timing
