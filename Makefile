@@ -5,19 +5,20 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all ci ci-steps tile synth-tile floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile check-floorplan early-tile \
-    check-route-tile clean-tile FORCE
+    signoff-routed-tile clean-tile FORCE
 all: tile top
 
 # flow part of the checks on every landing
 # Each level runs at full size as far as it goes: the tile through its abstract, then the top on that abstract. The
-# floorplan check and the early sign-off judge each placed level, the route check each routed one, and the
-# equivalence proof each level's final netlist. The threshold shares close the run. A failed step stops only what
-# depends on it, so that one run shows every failure, and make ci fails if any step failed.
+# floorplan check and the early sign-off judge each placed level, the sign-off command's layout and slack checks
+# each routed one, and the equivalence proof each level's final netlist. The threshold shares close the run. A failed
+# step stops only what depends on it, so that one run shows every failure, and make ci fails if any step failed.
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile check-route-tile equivalence-tile \
-    check-floorplan-top early-top place-top cts-top route-top check-route-top top check-final-top equivalence-top check-cells
+ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
+    equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \
+    check-cells
 
 include $(ROOT)/tools/tools.mk
 
@@ -121,13 +122,16 @@ $(TILE_DIR)/abstract/dbp_tile.lef: $(TILE_STAMPS)/abstract.sha $(TILE_RESULTS)/6
 # the tile's GDS comes with its final stage
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def ;
 
-# timing of the finished tile at both corners, and the check of its routing and slack
+# timing of the finished tile at both corners
 $(TILE_DIR)/reports/6_final_timing.txt: $(TILE_RESULTS)/6_final.def $(ROOT)/flow/common/stage_timing.tcl
 	$(call tile_run,stage_timing.tcl,stage_timing_6_final,STAGE=6_final)
 
-check-route-tile: $(TILE_DIR)/reports/6_final_timing.txt
-	env CHECK_LEFS="$(SYNTH_LEFS)" CHECK_LIBS="$(SYNTH_LIBS)" NUM_THREADS=$(NUM_THREADS) $(ROOT)/scripts/check_route dbp_tile \
-	    $(TILE_DIR)/reports $(TILE_RESULTS)/6_final.def $(TILE_CONFIG) $(TILE_SDC) $(TILE_DIR)/reports/6_final_timing.txt
+# sign-off's layout and slack checks on the routed tile
+# Its constraints and endpoints are left to the early run on the placed tile and to make signoff, because its SDC
+# names only ports and clocks, which the layout keeps, and their audit would nearly double this run.
+signoff-routed-tile: $(TILE_RESULTS)/6_final.def
+	cd $(ROOT) && signoff run signoff/dbp_tile.toml --only placement,grid,routing,slack -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/route_tile
 
 tile: abstract-tile
 
@@ -143,12 +147,14 @@ clean-tile:
 -include flow/dbp_top/top.mk
 
 # hand-off views
-# The tile goes to integration as its GDS, LEF and a Liberty view for each corner, and the top as its GDS. Both
-# levels add the routed netlist, its parasitics at the flow's extraction and the constraints of each mode. The flat
-# timing tables list the enable and broadcast paths with their slack at both corners.
+# The tile goes to integration as its GDS, LEF and a Liberty view for each corner, and the top as its GDS. Both levels
+# add the routed netlist, its parasitics at the flow's extraction and the constraints of each mode, and the
+# constraints of each mode and corner with their port delays' reference register named. The flat timing tables and the
+# list of the enable and broadcast paths with their slack at both corners go alongside, and MANIFEST.txt says what
+# each file is, with its checksum.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff signoff
-handoff: $(TILE_DIR)/abstract/dbp_tile.lef $(TOP_DIR)/reports/6_final_timing.txt flat-timing
+handoff: $(TILE_DIR)/abstract/dbp_tile.lef $(TOP_DIR)/reports/6_final_timing.txt flat-timing handoff-sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/dbp_tile $(HANDOFF)/dbp_top
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/dbp_tile/dbp_tile.gds
@@ -161,14 +167,140 @@ handoff: $(TILE_DIR)/abstract/dbp_tile.lef $(TOP_DIR)/reports/6_final_timing.txt
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dbp_top/dbp_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dbp_top/dbp_top.spef
 	cp $(ROOT)/constraints/dbp_top_func.sdc $(ROOT)/constraints/dbp_top_shift.sdc $(HANDOFF)/dbp_top/
-	cp $(FLAT_DIR)/flat_timing.txt $(HANDOFF)/flat_timing.txt
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cp $(FLAT_DIR)/flat_timing.txt $(FLAT_DIR)/hard_paths.txt $(FLAT_DIR)/hard_paths_summary.rst $(HANDOFF)/
+	mkdir -p $(HANDOFF)/sdc
+	cp $(foreach table,$(HANDOFF_SDC_TABLES),$(HANDOFF_SDC_DIR)/$(table).sdc) $(HANDOFF)/sdc/
+	$(ROOT)/scripts/handoff_manifest $(HANDOFF)
+
+# integration checks of the tile's views
+# The LEF's pins must be the routed netlist's ports and the GDS's pin labels, and each Liberty view must time every
+# pin against the clock. The top is then timed on the tile's Liberty views at SS and FF, and its slack at every
+# tile pin is compared with flat timing: the worst setup and hold slack of each group of pins must agree within
+# HANDOFF_VIEW_TOLERANCE ps, and no pin may be timed, or meet its check, in one view alone. HANDOFF_VIEWS names
+# the folder of the LEF and Liberty views under check.
+# The tolerance of 5 ps is a little over the widest group difference of the first comparison, 3.5 ps, so that a
+# change of the views or of the layout that moves a group further shows.
+.PHONY: handoff-check
+HANDOFF_VIEWS ?= $(TILE_DIR)/abstract
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_VIEW_TOLERANCE ?= 5
+ASAP7_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# $(call liberty_session,CORNER) times the top on the tile's Liberty view of the corner, and sets status on a failure
+liberty_session = echo "top on the tile's Liberty view, $(1) corner"; env ABSTRACT_CORNER=$(1) \
+    ABSTRACT_LIBS='$(FLAT_LIBS_$(1)) $(HANDOFF_VIEWS)/dbp_tile_$(1).lib' TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+    TOP_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/constraints/dbp_top_func.sdc \
+    TILE_PIN_SLACK=$(HANDOFF_CHECK_DIR)/$(1)_pins.txt \
+    $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(ROOT)/scripts/abstract_timing.tcl \
+    > $(HANDOFF_CHECK_DIR)/$(1)_liberty.log 2>&1 \
+    || { echo "FAIL no tile pin slack on the $(1) Liberty view:"; tail -n 5 $(HANDOFF_CHECK_DIR)/$(1)_liberty.log; status=1; }
+
+handoff-check: flat-timing $(TILE_DIR)/abstract/dbp_tile.lef
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	$(PYTHON_EXE) $(ROOT)/scripts/check_tile_views --lef $(HANDOFF_VIEWS)/dbp_tile.lef \
+	    --netlist $(TILE_RESULTS)/6_final.v --gds $(TILE_RESULTS)/6_final.gds --layers $(ASAP7_LAYER_MAP) \
+	    $(foreach corner,slow fast typical,--liberty $(corner) $(HANDOFF_VIEWS)/dbp_tile_$(corner).lib) \
+	    > $(HANDOFF_CHECK_DIR)/tile_views.txt || status=1; \
+	cat $(HANDOFF_CHECK_DIR)/tile_views.txt; \
+	$(foreach corner,slow fast,$(call liberty_session,$(corner));) \
+	$(ROOT)/scripts/compare_views --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	    $(foreach corner,slow fast,--corner $(corner) $(FLAT_DIR)/$(corner)_pins.txt $(HANDOFF_CHECK_DIR)/$(corner)_pins.txt) \
+	    > $(HANDOFF_CHECK_DIR)/views.txt || status=1; \
+	cat $(HANDOFF_CHECK_DIR)/views.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL hand-off checks, reports in $(HANDOFF_CHECK_DIR)"; fi; \
+	exit $$status
+
+# constraints for integration
+# The port delays of every mode count from a register near the mean clock arrival, which the sign-off command's Tcl
+# file finds in the routed layout and which an integrator's timer can't find. handoff-sdc names that register in a
+# copy of each SDC, found in the routed netlist and parasitics of the level, one session and one file for each mode
+# and corner, since the register differs between corners. handoff-sdc-check times each file in a plain timer against
+# the project's SDC as sign-off reads it, and fails where the worst setup or hold slack of all paths, of the paths
+# from the inputs or of those to the outputs differs by more than HANDOFF_SDC_TOLERANCE ps, or where no path is
+# timed. It checks the files it finds and does not write them.
+.PHONY: handoff-sdc handoff-sdc-check
+HANDOFF_SDC_DIR ?= $(BUILD)/sdc
+HANDOFF_SDC_JOBS ?= 3
+HANDOFF_SDC_TOLERANCE ?= 0.1
+HANDOFF_SDC_TABLES ?= $(foreach level,dbp_tile dbp_top,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)_$(mode)_$(corner))))
+HANDOFF_MEMORY_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
+HANDOFF_LIBS_dbp_tile_slow = $(SYNTH_LIBS)
+HANDOFF_LIBS_dbp_tile_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+HANDOFF_LIBS_dbp_top_slow = $(SYNTH_LIBS) $(HANDOFF_MEMORY_LIBS) $(TILE_ABSTRACT)/dbp_tile_slow.lib
+HANDOFF_LIBS_dbp_top_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(HANDOFF_MEMORY_LIBS) $(TILE_ABSTRACT)/dbp_tile_fast.lib
+HANDOFF_LEFS_dbp_tile = $(SYNTH_LEFS)
+HANDOFF_LEFS_dbp_top = $(SYNTH_LEFS) $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef \
+    $(TILE_ABSTRACT)/dbp_tile.lef
+
+# A plain timer on the kit's Liberty stops the rising clock at every clock gate while scan_en is held at 1, so in
+# shift mode it times no register behind a gate. Each shift table is therefore timed a second time, as TABLE_free,
+# with the case analysis of both SDCs left out.
+HANDOFF_SDC_CHECKS = $(HANDOFF_SDC_TABLES) $(addsuffix _free,$(filter %_shift_slow %_shift_fast,$(HANDOFF_SDC_TABLES)))
+
+# $(call handoff_sdc_rules,LEVEL,MODE,CORNER) writes LEVEL_MODE_CORNER.sdc
+define handoff_sdc_rules
+$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "hand-off SDC, $(1), $(2) mode, $(3) corner"
+	@env HANDOFF_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' HANDOFF_LEFS='$$(HANDOFF_LEFS_$(1))' \
+	    HANDOFF_NETLIST=$(BUILD)/$(1)/results/6_final.v HANDOFF_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(ROOT)/constraints/$(1)_$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_OUTPUT=$$@ \
+	    openroad -exit -no_splash -threads 1 $(ROOT)/scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
+	    || { echo "FAIL no hand-off SDC $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
+endef
+
+# $(call handoff_slack_rules,LEVEL,MODE,CORNER,TABLE,CASES) times the project's SDC LEVEL_MODE.sdc into
+# check/TABLE.project.txt and LEVEL_MODE_CORNER.sdc into check/TABLE.handoff.txt, each in a session of its own
+define handoff_slack_rules
+$(HANDOFF_SDC_DIR)/check/$(4).project.txt: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "slack, $(4), project SDC"
+	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_LEFS='$$(HANDOFF_LEFS_$(1))' SLACK_CASES=$(5) \
+	    SLACK_NETLIST=$(BUILD)/$(1)/results/6_final.v SLACK_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    SLACK_DESIGN=$(1) SLACK_SDC=$(ROOT)/constraints/$(1)_$(2).sdc SLACK_REPORT=$$@ \
+	    openroad -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
+	    || { echo "FAIL no slack from $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
+
+$(HANDOFF_SDC_DIR)/check/$(4).handoff.txt: FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "slack, $(4), hand-off SDC"
+	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_PLAIN=1 SLACK_CASES=$(5) \
+	    SLACK_NETLIST=$(BUILD)/$(1)/results/6_final.v SLACK_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    SLACK_DESIGN=$(1) SLACK_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc SLACK_REPORT=$$@ \
+	    sta -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
+	    || { echo "FAIL no slack from $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
+endef
+
+$(foreach level,dbp_tile dbp_top,$(foreach corner,slow fast,\
+    $(foreach mode,func shift,$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner)))\
+        $(eval $(call handoff_slack_rules,$(level),$(mode),$(corner),$(level)_$(mode)_$(corner),apply)))\
+    $(eval $(call handoff_slack_rules,$(level),shift,$(corner),$(level)_shift_$(corner)_free,leave))))
+
+# Every session runs, and the routed results of both levels must exist already, since neither target builds them.
+handoff-sdc:
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_SDC_JOBS) $(foreach table,$(HANDOFF_SDC_TABLES),$(HANDOFF_SDC_DIR)/$(table).sdc)
+
+handoff-sdc-check:
+	@mkdir -p $(HANDOFF_SDC_DIR)/check
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_SDC_JOBS) $(foreach table,$(HANDOFF_SDC_CHECKS),\
+	    $(HANDOFF_SDC_DIR)/check/$(table).project.txt $(HANDOFF_SDC_DIR)/check/$(table).handoff.txt) || status=1; \
+	$(ROOT)/scripts/check_handoff_sdc $(HANDOFF_SDC_DIR)/check $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_SDC_CHECKS) \
+	    > $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt || status=1; \
+	cat $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL hand-off SDC check, table in $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt"; fi; \
+	exit $$status
 
 # sign-off of every level from a clean checkout
 # Each level is built to GDS, then judged by the sign-off command, the tile first since the top's levels check
 # reads its verdict, and by the project's own checks. Every step runs, and the target fails if any failed.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-route-tile check-final-top equivalence-tile equivalence-top \
-    check-cells flat-timing scan-shift four-state
+SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-cells flat-timing handoff-check handoff-sdc-check scan-shift \
+    four-state
 signoff:
 	$(MAKE) --no-print-directory tile top handoff
 	$(MAKE) --no-print-directory -k signoff-steps
@@ -204,7 +336,10 @@ four-state:
 # flat timing and skew across the hierarchy
 # Each corner and mode is timed in a session of its own, on the routed netlists and parasitics of both levels. The
 # memories have typical views only, which serve both corners. Limits are the specification's, and a miss fails the
-# target unless signoff/pending lists it as flat_timing or flat_skew.
+# target unless signoff/pending lists it as flat_timing or flat_skew. The functional sessions also list every
+# endpoint of the enable and the broadcast, and the slack at every tile pin for handoff-check. The two lists are
+# merged into FLAT_DIR/hard_paths.txt, which fails where an endpoint is missing at a corner or a path is not an
+# ordinary single-cycle one.
 .PHONY: flat-timing
 FLAT_DIR = $(BUILD)/flat
 FLAT_THREADS ?= 4
@@ -223,6 +358,7 @@ flat_session = echo "flat timing, $(1) corner, $(2) mode"; env FLAT_CORNER=$(1) 
     TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
     TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
     FLAT_SDC=$(ROOT)/constraints/dbp_top_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+    FLAT_PATHS=$(if $(filter func,$(2)),$(FLAT_DIR)/$(1)_paths.txt) FLAT_PINS=$(if $(filter func,$(2)),$(FLAT_DIR)/$(1)_pins.txt) \
     FLAT_PENDING=$(ROOT)/signoff/pending FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_TILE_SKEW_LIMIT=$(FLAT_TILE_SKEW_LIMIT) \
     FLAT_TOP_SKEW_LIMIT=$(FLAT_TOP_SKEW_LIMIT) FLAT_NEIGHBOUR_OFFSET_LIMIT=$(FLAT_NEIGHBOUR_OFFSET_LIMIT) \
     FLAT_PORT_OFFSET_LIMIT=$(FLAT_PORT_OFFSET_LIMIT) \
@@ -232,7 +368,9 @@ flat_session = echo "flat timing, $(1) corner, $(2) mode"; env FLAT_CORNER=$(1) 
 # The tables go to FLAT_DIR/flat_timing.txt. A session that ended without its table shows the end of its log.
 flat-timing: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	mkdir -p $(FLAT_DIR)
-	rm -f $(FLAT_DIR)/flat_timing.txt $(foreach table,$(FLAT_TABLES),$(FLAT_DIR)/$(table).txt $(FLAT_DIR)/$(table).log)
+	rm -f $(FLAT_DIR)/flat_timing.txt $(foreach table,$(FLAT_TABLES),$(FLAT_DIR)/$(table).txt $(FLAT_DIR)/$(table).log) \
+	    $(foreach corner,slow fast,$(FLAT_DIR)/$(corner)_paths.txt $(FLAT_DIR)/$(corner)_pins.txt) \
+	    $(FLAT_DIR)/hard_paths.txt $(FLAT_DIR)/hard_paths_summary.rst
 	@status=0; \
 	$(foreach table,$(FLAT_TABLES),$(call flat_session,$(firstword $(subst _, ,$(table))),$(lastword $(subst _, ,$(table))));) \
 	for table in $(FLAT_TABLES); do \
@@ -244,6 +382,10 @@ flat-timing: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	    echo; \
 	done > $(FLAT_DIR)/flat_timing.txt; \
 	cat $(FLAT_DIR)/flat_timing.txt; \
+	$(ROOT)/scripts/merge_hard_paths --slow $(FLAT_DIR)/slow_paths.txt --fast $(FLAT_DIR)/fast_paths.txt \
+	    --output $(FLAT_DIR)/hard_paths.txt --summary $(FLAT_DIR)/hard_paths_summary.rst \
+	    --routed $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	    || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL flat timing and skew, tables in $(FLAT_DIR)/flat_timing.txt"; fi; \
 	exit $$status
 

@@ -210,3 +210,48 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - same DEFs as 8d4d824
+   * - `Resolved constraints <10-handoff-sdc.rst>`__
+     - 8d4d824
+     - routed levels, resolved SDC against the project's
+     - tile +2.8, top +89.1 (both SDCs)
+     - 0
+     - tile +7.4, top +14.0 (both SDCs)
+     - not rerun
+     - not rerun
+     - not rerun
+   * - `Hand-off views <11-handoff-views.rst>`__
+     - 8d4d824
+     - flat, routed levels, and the top on the tile's Liberty views
+     - enable +152.2, broadcast +120.9
+     - 0
+     - enable +24.5, broadcast +67.6
+     - not rerun
+     - not rerun
+     - not rerun
+   * - `Receive registers <12-receive-registers.rst>`__, flow of 8d4d824
+     - 8d4d824
+     - tile, detailed routing and ECO
+     - before ECO +2.6, after +3.2
+     - 0
+     - before ECO +4.5, after +5.7
+     - 0
+     - 0
+     - 343 hold buffers in the ECO
+   * - `Receive registers <12-receive-registers.rst>`__, four-level tree
+     - 8d4d824 with tree arguments
+     - tile, detailed routing and ECO
+     - before ECO -9.6, after +2.7
+     - before ECO -64.1, after 0
+     - before ECO +4.1, after +7.3
+     - not judged
+     - not judged
+     - 339 hold buffers in the ECO, not kept
+   * - `Receive registers <12-receive-registers.rst>`__, slew aim 50 ps
+     - 8d4d824 with tree arguments
+     - tile, detailed routing and ECO
+     - before ECO -4.8, after +6.4
+     - before ECO -14.1, after 0
+     - before ECO -1.8, after +3.2
+     - not judged
+     - not judged
+     - 368 hold buffers in the ECO, not kept

@@ -43,39 +43,18 @@ foreach tile $tiles {
 }
 
 # parasitics of every loaded net
-# A driver pin without a net or loads, such as an adder's unused carry, needs none.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "parasitic annotation report not understood:\n$annotation"
-}
-set missing {}
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
-        error "unannotated driver $name is not in the design"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        lappend missing $name
-    }
-}
-if {$partial > 0 || [llength $missing]} {
-    error "$partial drivers with part of their parasitics and [llength $missing] loaded drivers with none\
-        ([lrange $missing 0 9])"
-}
+source [file join [file dirname [info script]] parasitic_annotation.tcl]
 
 # constraints of the mode, with the propagated tree
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# endpoint lists of the enable and the broadcast, written in the functional sessions that name a file for them
+set path_file [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : ""}]
+set path_lines {}
+set path_uncertainty {}
+set period [get_property [get_clocks clk] period]
 
 # report rows
 # A slack row misses when either slack is negative, a skew row when its figure is over its limit. A miss is open
@@ -168,6 +147,122 @@ proc top_registers {pattern} {
     return $registers
 }
 
+# {problems uncertainty} of one path as an ordinary single-cycle check on clk: launched from its register's own
+# clock arrival, captured one period later for setup or at the launch edge for hold, and required at that edge plus
+# the capture clock's delay and the CRPR credit, less the setup time or plus the hold time. What is left of the
+# required time is the clock uncertainty, which must be the same on every path.
+proc path_check {end path_delay} {
+    set role [expr {$path_delay eq "max" ? "setup" : "hold"}]
+    set problems {}
+    if {![$end is_check] || [$end is_path_delay] || [$end check_role] ne $role} {
+        lappend problems "no plain $role check"
+    }
+    foreach side {startpoint_clock endpoint_clock} {
+        if {[catch {get_name [get_property $end $side]} clock] || $clock ne "clk"} {
+            lappend problems "$side not clk"
+        }
+    }
+    set edge [sta::time_sta_ui [$end target_clk_time]]
+    if {abs($edge - ($path_delay eq "max" ? $::period : 0.0)) > 0.01} {
+        lappend problems [format "captured at %.1f" $edge]
+    }
+    set first [lindex [get_property $end points] 0]
+    set clock_pin [get_pins -of_objects [get_cells -of_objects [$first pin]] -filter "is_clock"]
+    set launch [expr {[sta::time_sta_ui [$first arrival]] - [get_property $clock_pin arrival_${path_delay}_rise]}]
+    if {$launch < 0 || $launch > $::period} {
+        lappend problems [format "launched %.1f after its clock" $launch]
+    }
+    set required [sta::time_sta_ui [$end data_required_time]]
+    set clock_delay [sta::time_sta_ui [$end target_clk_delay]]
+    set margin [sta::time_sta_ui [$end margin]]
+    set crpr [sta::time_sta_ui [$end check_crpr]]
+    if {$path_delay eq "max"} {
+        set uncertainty [expr {$edge + $clock_delay + $crpr - $margin - $required}]
+    } else {
+        set uncertainty [expr {$required - $edge - $clock_delay - $crpr - $margin}]
+    }
+    list $problems $uncertainty
+}
+
+# A list line for every expected endpoint, with its worst setup and hold slack and the problems of both paths. The
+# paths must reach exactly the expected endpoints in both checks, with one clock uncertainty for each check.
+proc path_list {group expected args} {
+    set expected [full_names $expected]
+    set slack_of {}
+    set problems_of {}
+    foreach path_delay {max min} {
+        set uncertainties {}
+        foreach end [find_timing_paths {*}$args -path_delay $path_delay -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set endpoint [get_full_name [get_property $end endpoint]]
+            lassign [path_check $end $path_delay] problems uncertainty
+            dict set slack_of $endpoint $path_delay [get_property $end slack]
+            dict lappend problems_of $endpoint {*}$problems
+            lappend uncertainties $uncertainty
+        }
+        if {![llength $uncertainties]} {
+            fail_row $group "every endpoint" "no $path_delay path found"
+            return
+        }
+        if {[dict exists $::path_uncertainty $path_delay]} {
+            lappend uncertainties {*}[dict get $::path_uncertainty $path_delay]
+        }
+        set low [tcl::mathfunc::min {*}$uncertainties]
+        set high [tcl::mathfunc::max {*}$uncertainties]
+        if {$high - $low > 0.05} {
+            fail_row $group "every endpoint" [format "%s uncertainty from %.2f to %.2f" $path_delay $low $high]
+        }
+        dict set ::path_uncertainty $path_delay [list $low $high]
+    }
+
+    set outside {}
+    foreach endpoint [dict keys $slack_of] {
+        if {$endpoint ni $expected} {
+            lappend outside $endpoint
+        }
+    }
+    if {[llength $outside]} {
+        fail_row $group "every endpoint" "[llength $outside] timed endpoints outside the fanout ([lindex $outside 0])"
+    }
+    set failed {}
+    set setups {}
+    set holds {}
+    set worst ""
+    foreach endpoint $expected {
+        set tile [tile_of $endpoint]
+        set figures {}
+        set problems [expr {[dict exists $problems_of $endpoint] ? [dict get $problems_of $endpoint] : {}}]
+        foreach path_delay {max min} role {setup hold} {
+            if {[dict exists $slack_of $endpoint $path_delay]} {
+                lappend figures [format %.1f [dict get $slack_of $endpoint $path_delay]]
+            } else {
+                lappend figures -
+                lappend problems "no $role path"
+            }
+        }
+        lassign $figures setup hold
+        if {[llength $problems]} {
+            lappend failed $endpoint
+        } else {
+            lappend setups $setup
+            lappend holds $hold
+            if {$worst eq "" || $setup < [lindex $worst 0]} {
+                set worst [list $setup $endpoint]
+            }
+        }
+        set check [expr {[llength $problems] ? [join [lsort -unique $problems] {; }] : "single-cycle"}]
+        lappend ::path_lines [list $group [expr {$tile eq "" ? "top" : [label $tile]}] $endpoint $setup $hold $check]
+    }
+    if {[llength $failed]} {
+        fail_row $group "every endpoint" "[llength $failed] of [llength $expected] endpoints not single-cycle\
+            checks ([lindex $failed 0])"
+    } else {
+        slack_row $group "every endpoint" [list [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds] \
+            [llength $expected] [lindex $worst 1]]
+    }
+    lappend ::counts "$group endpoints listed [llength $expected]"
+}
+
 # overall
 set overall {}
 foreach path_delay {max min} {
@@ -207,12 +302,21 @@ foreach tile $tiles {
 slack_row enable "all tiles" [slacks -from $enable_registers -to $gate_enables]
 lappend counts "tile clock gates [llength $gate_enables]"
 
+# The forward walk from en_q ends at the tile pins, so the top's own endpoints join the tiles' clock gates.
+if {$path_file ne ""} {
+    set outputs [get_pins -of_objects $enable_registers -filter "direction == output"]
+    set top_ends [get_fanout -from $outputs -endpoints_only]
+    path_list enable [concat $top_ends $gate_enables] -from $enable_registers
+}
+
 # broadcast
 # profile_q to the registers that each tile's profile pins reach: the multipliers' operand registers and the
 # copies that travel with the vector
 set profile_registers [top_registers *profile_q*]
 set operands {}
+set profile_pins {}
 foreach tile $tiles {
+    lappend profile_pins {*}[get_pins $tile/profile*]
     set reached [get_fanout -from [get_pins $tile/profile*] -endpoints_only]
     set figures [slacks -from $profile_registers -to $reached]
     if {![llength $reached] || [lindex $figures 2] != [llength $reached]} {
@@ -224,6 +328,16 @@ foreach tile $tiles {
 }
 slack_row broadcast "all tiles" [slacks -from $profile_registers -to $operands]
 lappend counts "profile_q registers [llength $profile_registers]" "broadcast endpoints [llength $operands]"
+if {$path_file ne ""} {
+    path_list broadcast $operands -from $profile_registers -through $profile_pins
+    set top_loads 0
+    set outputs [get_pins -of_objects $profile_registers -filter "direction == output"]
+    foreach end [get_fanout -from $outputs -endpoints_only] {
+        if {[tile_of [get_full_name $end]] eq ""} {
+            incr top_loads
+        }
+    }
+}
 
 # neighbour links
 # Every tile edge receives from exactly one edge of another tile: the tile that launches the paths to the registers
@@ -388,5 +502,41 @@ foreach row $rows {
 }
 puts $report "$failures rows failed"
 close $report
+
+# endpoint list
+if {$path_file ne ""} {
+    set output [open $path_file w]
+    puts $output "# enable and broadcast endpoints (ps)"
+    puts $output "# corner: $::env(FLAT_CORNER)"
+    puts $output "# mode: $::env(FLAT_MODE)"
+    puts $output "# period: [format %.1f $period]"
+    puts $output "# enable from: [join [full_names $enable_registers] {, }]"
+    set sources [lsort -dictionary [full_names $profile_registers]]
+    puts $output "# broadcast from: [llength $sources] registers, [lindex $sources 0] to [lindex $sources end]"
+    puts $output "# broadcast top loads: $top_loads"
+    set uncertainty {}
+    foreach path_delay {max min} {
+        if {[dict exists $path_uncertainty $path_delay]} {
+            lassign [dict get $path_uncertainty $path_delay] low high
+            lappend uncertainty [format %.1f [expr {($low + $high) / 2}]]
+        } else {
+            lappend uncertainty -
+        }
+    }
+    puts $output "# uncertainty: setup [lindex $uncertainty 0], hold [lindex $uncertainty 1]"
+    puts $output "group tile endpoint setup hold check"
+    foreach line $path_lines {
+        puts $output [join $line " "]
+    }
+    close $output
+}
+
+# slack at the tile pins, for the comparison with the tile's timing views
+if {[info exists ::env(FLAT_PINS)] && $::env(FLAT_PINS) ne ""} {
+    set pin_slack_file $::env(FLAT_PINS)
+    set pin_slack_header [list "view: flat" "corner: $::env(FLAT_CORNER)" "mode: $::env(FLAT_MODE)"]
+    source [file join [file dirname [info script]] tile_pin_slack.tcl]
+}
+
 puts [exec cat $::env(FLAT_REPORT)]
 exit [expr {$failures > 0}]

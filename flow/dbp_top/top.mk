@@ -1,5 +1,5 @@
 .PHONY: top synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan-top early-top \
-    check-route-top check-final-top clean-top
+    signoff-routed-top clean-top
 
 # top
 TOP_DIR = $(BUILD)/dbp_top
@@ -93,19 +93,10 @@ $(TOP_DIR)/reports/6_final_timing.txt: $(TOP_RESULTS)/6_final.def $(ROOT)/flow/c
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
 	env TILE_ABSTRACT=$(TILE_ABSTRACT) $(ROOT)/scripts/check_floorplan $(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(ROOT)/flow/dbp_top/targets.tcl
 
-# views of the route check
-TOP_ROUTE_VIEWS = CHECK_LEFS="$(SYNTH_LEFS) $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef \
-    $(TILE_ABSTRACT)/dbp_tile.lef" CHECK_LIBS="$(TOP_SYNTH_LIBS)" TILE_ABSTRACT=$(TILE_ABSTRACT) NUM_THREADS=$(NUM_THREADS)
-
-check-route-top: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) 5_route.odb.def
-	mv $(TOP_RESULTS)/5_route.odb.def $(TOP_RESULTS)/5_route.def
-	env $(TOP_ROUTE_VIEWS) $(ROOT)/scripts/check_route dbp_top $(TOP_DIR)/reports $(TOP_RESULTS)/5_route.def $(TOP_CONFIG) \
-	    $(TOP_SDC)
-
-check-final-top: $(TOP_DIR)/reports/6_final_timing.txt
-	env $(TOP_ROUTE_VIEWS) $(ROOT)/scripts/check_route dbp_top $(TOP_DIR)/reports $(TOP_RESULTS)/6_final.def $(TOP_CONFIG) \
-	    $(TOP_SDC) $(TOP_DIR)/reports/6_final_timing.txt
+# sign-off's layout, constraint and slack checks on the routed top
+signoff-routed-top: $(TOP_RESULTS)/6_final.def
+	cd $(ROOT) && signoff run signoff/dbp_top.toml --only placement,macros,grid,routing,sdc,constrained,slack \
+	    -j $(NUM_THREADS) --out $(BUILD)/signoff/route_top
 
 early-top: $(TOP_RESULTS)/3_place.def
 	cd $(ROOT) && signoff run signoff/dbp_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff/early_top
