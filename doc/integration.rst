@@ -1,0 +1,861 @@
+=====================
+Whelk-DBP integration
+=====================
+
+Whelk-DBP is placed in the chip as one hard block, ``dbp_top``, once for every
+engine of the backpropagation chain. The engines of one subcarrier stand in a
+row and abut. Samples enter on the west edge and results leave on the east
+edge, so each engine's ``out_*`` pins meet the next engine's ``in_*`` pins
+without a channel. Clocks, resets, the register port and the scan ports are on
+the south edge, and the supply is taken from the block's M9 straps. Inside,
+the block holds eight instances of the hardened tile ``dbp_tile`` and ten SRAM
+macros of the ASAP7 kit. The function is specified in the plan, and what is
+seen at the ports and registers in the interface specification.
+
+Layout figures are those of the layouts of commit 8d4d824, on which both
+levels were signed off (`Sign-off of both levels, flat timing
+<../runs/09-signoff.rst>`__). Each figure names the run record that made it.
+Figures that rest on the SRAMs' typical-only views are estimates and are
+marked so.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels in ``build/handoff``, in a
+folder for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Contents
+     - Made by
+   * - ``dbp_tile/dbp_tile.gds``
+     - the routed tile with the layouts of its cells
+     - the flow's final stage of the tile, after detailed routing, the ECO on
+       the routed database and fill
+   * - ``dbp_tile/dbp_tile.lef``
+     - the tile's abstract: outline, pins, obstructions on M1 to M6 and on the
+       cells' threshold layers, and every V4 cut of a signal net within
+       0.5 um of the outline
+     - a session of its own on the tile's final database, with the M6 bands
+       that the tile keeps for the top taken off first
+   * - ``dbp_tile/dbp_tile_slow.lib``, ``dbp_tile_fast.lib``,
+       ``dbp_tile_typical.lib``
+     - timing model of the routed tile at one corner, with the tile's own
+       clock insertion as a function of the slew at its ``clk`` pin
+     - one session for each corner with only that corner's libraries loaded,
+       on the final database and its parasitics, with propagated clocks and
+       the tile's functional constraints without their driving cells
+   * - ``dbp_tile/dbp_tile.v``, ``dbp_top/dbp_top.v``
+     - the routed netlist of each level, without fill and tap cells. The top
+       instantiates ``dbp_tile`` and the SRAMs as cells.
+     - the flow's final stage, each proved equal to its RTL by the project's
+       equivalence check
+   * - ``dbp_tile/dbp_tile.spef``, ``dbp_top/dbp_top.spef``
+     - parasitics of the level's own nets
+     - the flow's extraction at the final stage, one extraction for every
+       corner
+   * - ``dbp_tile/dbp_tile_func.sdc``, ``dbp_tile_shift.sdc``,
+       ``dbp_top/dbp_top_func.sdc``, ``dbp_top_shift.sdc``
+     - the constraints of each level and mode, as in ``constraints/``
+     - written by hand
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - the constraints of each level, mode and corner, with the register that
+       the port delays count from named as ``-reference_pin``
+     - ``make handoff-sdc``, one session for each level, mode and corner on
+       the level's routed netlist and parasitics
+   * - ``dbp_top/dbp_top.gds``
+     - the routed top with the tile's layout merged into its eight instances.
+       The SRAM cells are empty.
+     - the flow's final stage of the top
+   * - ``flat_timing.txt``
+     - flat timing of both levels at SS and FF in both modes, with skew across
+       the hierarchy
+     - ``make flat-timing``
+   * - ``hard_paths.txt``, ``hard_paths_summary.rst``
+     - every endpoint of the enable and the broadcast with its slack at SS and
+       FF, and the worst of each tile and group
+     - ``make flat-timing`` (scripts/merge_hard_paths)
+   * - ``MANIFEST.txt``
+     - every file of the folder, what it is, and its checksum
+     - ``make handoff`` (scripts/handoff_manifest)
+
+The top is handed over as layout only, with no LEF or Liberty view of its own.
+Its pins are the labelled pin shapes of its GDS. The SRAMs' LEF and Liberty
+views are the kit's own and are not in the folder.
+
+Corners and constraints
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Tile view
+     - Conditions, as the views state them
+     - Sign-off
+   * - slow (SS)
+     - ``dbp_tile_slow.lib``
+     - 0.63 V, 100 C
+     - timing
+   * - fast (FF)
+     - ``dbp_tile_fast.lib``
+     - 0.77 V, 0 C
+     - timing
+   * - typical (TT)
+     - ``dbp_tile_typical.lib``
+     - 0.70 V, 25 C
+     - timing, power and IR drop
+
+Setup is met at SS, and hold at SS and FF, as the plan's Clocking section
+requires. The SRAM views are typical only and serve every corner. The
+constraints derate the cells and nets by 0.95 early and 1.05 late, and the
+SRAMs' own delays by 0.90 and 1.10. Each level has two modes, ``func`` and
+``shift``.
+
+The SDC files of ``constraints/`` count every port delay from the mean clock
+arrival at the level's registers, which they look up in the layout as they
+are read, through a Tcl file that the ``signoff`` command installs. Where that
+command is not installed they need the resolved SDC, which carries the same
+constraints with that register named, one file for each corner since the
+register differs between corners. A file is valid only at its corner and with
+the routed netlist and SPEF it was made from, and its register names are
+relative to the level. On the routed netlists it gives the same worst setup
+and hold slack as the project's SDC, to 0.0001 ps (`Resolved constraints for
+hand-off <../runs/10-handoff-sdc.rst>`__).
+
+In ``shift`` mode ``scan_en`` is held at 1, and OpenSTA then passes no rising
+clock edge through the kit's clock gates. A timer of that family sees no
+timed path in the tile's shift mode and leaves the top's registers behind
+clock gates untimed there. Sign-off times them. An integrator who times shift
+mode in such a timer must leave the case analysis out, which times the
+functional paths at the shift period as well.
+
+Building the views
+------------------
+
+``make handoff`` rebuilds each stage of either level whose inputs changed,
+through the tile's abstract, the top's final stage and flat timing, and then
+replaces ``build/handoff`` as a whole. It runs no sign-off.
+
+From a clean checkout, ``make signoff`` builds both levels to GDS, runs ``make
+handoff``, and then runs the ``signoff`` command on the tile and on the top and
+the project's own checks. It needs the tools listed in Tools of the flow, the
+ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the ``signoff``
+command. On a clean clone of commit 231d591 it ran for 62.5 minutes with 8
+threads and rebuilt the signed-off layouts byte for byte (`Sign-off of both
+levels, flat timing <../runs/09-signoff.rst>`__).
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+     - Signal layers
+     - Supply layers
+     - Run
+   * - ``dbp_top``
+     - 370.632 x 243.12 um
+     - 90,108.1 um2
+     - M2 to M7
+     - M1, M2, M5 to M9
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - ``dbp_tile``
+     - 74.034 x 97.740 um
+     - 7,236.1 um2
+     - M2 to M6
+     - M1, M2, M5, M6
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+
+The block keeps no layer free for the chip's wiring. M1 to M7 carry its
+signals and M8 and M9 its supply grid over the whole core. The tiles stand in
+two rows of four on either side of the spine, the upper row R0 and the lower
+row MX, as the plan's Floorplan section describes. In the signed-off layout
+their lower-left corners are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x of the lower-left corner
+     - Upper row, R0, at y 144.336 um
+     - Lower row, MX, at y 4.332 um
+   * - 19.968 um
+     - ``g_tile[0].u_tile``
+     - ``g_tile[7].u_tile``
+   * - 105.552 um
+     - ``g_tile[1].u_tile``
+     - ``g_tile[6].u_tile``
+   * - 191.088 um
+     - ``g_tile[2].u_tile``
+     - ``g_tile[5].u_tile``
+   * - 276.672 um
+     - ``g_tile[3].u_tile``
+     - ``g_tile[4].u_tile``
+
+Top pins
+--------
+
+Every signal pin is a short stub on the die edge. The pin placer put each
+group within the span below, so a rebuilt top can move a pin along its span,
+and the pin shapes of the GDS are the reference. The places are those of the
+layout signed off in `Sign-off of both levels, flat timing
+<../runs/09-signoff.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 36
+
+   * - Edge
+     - Ports
+     - Layers
+     - Place
+   * - west
+     - ``in_valid``, ``in_data`` (513 pins)
+     - M4 (366), M6 (147)
+     - y 102.156 to 144.300 um, beside the spine
+   * - east
+     - ``out_valid``, ``out_data`` (513 pins)
+     - M4 (366), M6 (147)
+     - each bit at the height and on the layer of the ``in_*`` bit of the
+       same name and index
+   * - south
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7
+     - x 161.388 to 209.296 um, within 24 um of the die's center line
+   * - over the core
+     - ``VDD``, ``VSS``
+     - M9
+     - see Power
+
+``in_valid`` and ``out_valid`` stand on M4 at y 104.268 um. The single pins of
+the south edge are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Layer
+     - x
+   * - ``clk``
+     - M7
+     - 162.704 um
+   * - ``cfg_clk``
+     - M5
+     - 170.508 um
+   * - ``cfg_rst_n``
+     - M5
+     - 174.540 um
+   * - ``scan_en``
+     - M5
+     - 182.124 um
+   * - ``rst_n``
+     - M7
+     - 194.320 um
+
+Tile pins
+---------
+
+The tile's pins are in its LEF. The link pins on the west and east edges are
+M4 stubs that reach 0.24 um into the tile, one every 0.096 um (every second M4
+track), gathered at the spine end of each edge. All other signal pins are M5
+stubs of the same length on the south edge, which faces the spine in both
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place, from the tile's lower-left corner
+   * - west
+     - ``west_sample_in``, ``west_sample_out`` (96 each),
+       ``west_power_in``, ``west_power_out`` (34 each), ``west_seam`` (3)
+     - M4
+     - y 2.028 to 27.180 um
+   * - east
+     - ``east_sample_in``, ``east_sample_out``, ``east_power_in``,
+       ``east_power_out``, ``east_seam``, as on the west edge
+     - M4
+     - the same heights, so that each east output faces, across the channel,
+       the west input that the next tile takes from it
+   * - south
+     - ``samples_in``, ``results_out`` (64 each), ``profile`` (76),
+       ``enable``, ``clk``, ``scan_en``, ``scan_in``, ``scan_out`` (2 each)
+     - M5
+     - x 4.044 to 64.524 um, ``clk`` at 34.284 um
+   * - supply
+     - ``VDD``, ``VSS``
+     - M6
+     - 26 straps of 0.288 um for each net across the core, between the M6
+       bands
+
+The tile keeps nine bands of 3.62 um on M6, repeating every 10.86 um, free of
+its own wiring for the top's buses (`Tile placement and neighbour send ports
+<../runs/02-tile-placement.rst>`__). The LEF leaves these bands open.
+
+Neighbour engines
+=================
+
+Engines of one row are placed edge to edge with no channel, and share one
+orientation, R0 or MX, so that every ``out_*`` bit of an engine touches the
+``in_*`` bit of the next. MX moves the south-edge pins to the north edge. A
+gap between engines puts its wire and any buffer on it into the link, and
+those count against the budgets below.
+
+The budgets are those of the plan's Budgets section. Every port delay counts
+from the mean clock arrival at the block's registers, with a minimum delay of
+0. The constraints drive every input with a
+``BUFx2_ASAP7_75t_L`` and put 3 fF of outside load on the sample and result
+ports in ``func`` and 5 fF on every other port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Delay outside the block
+     - Left inside
+   * - ``in_valid``, ``in_data``
+     - ``func``
+     - ``clk``
+     - 300 ps
+     - 440.7 ps to the input register
+   * - ``out_valid``, ``out_data``
+     - ``func``
+     - ``clk``
+     - 330 ps
+     - 410.7 ps from the output register
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``,
+       ``cfg_rdata``
+     - ``func``
+     - ``cfg_clk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``func``
+     - ``clk``
+     - 222.2 ps (30%)
+     - 518.5 ps
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``func``
+     - ``cfg_clk``
+     - 3 ns (30%)
+     - 7 ns
+   * - every port
+     - ``shift``
+     - its own
+     - 3 ns (30%)
+     - 7 ns
+
+The neighbours must meet the following:
+
+* The engine or stage that drives ``in_*`` makes every bit valid no later
+  than 300 ps after this engine's mean ``clk`` arrival at SS, and changes it
+  no earlier than that arrival.
+* The engine or stage that takes ``out_*`` can see a bit change as late as
+  410.7 ps after this engine's mean arrival. It captures the bit within the
+  330 ps that are left, its own wiring, setup and the offset of its clock
+  included. ``out_*`` changes no earlier than the mean arrival.
+* The host of the register port drives ``cfg_*`` within 5 ns of the mean
+  ``cfg_clk`` arrival and takes ``cfg_ack`` and ``cfg_rdata`` 5 ns after it.
+
+Between two Whelk-DBP engines the budgets alone do not close the link, since
+the 410.7 ps left inside for ``out_*`` and the 440.7 ps left inside for
+``in_*`` add to more than one period. The link closes on the measured
+margins. In the top's sign-off the worst input path met its budget by
++91.0 ps at SS (``in_data[164]`` to its input register), and every output
+path met its budget by at least +131.7 ps at SS (`Sign-off of both levels,
+flat timing <../runs/09-signoff.rst>`__, the top's sign-off report). An
+engine's ``out_*`` bits are therefore valid about 257.0 ps (740.7 - 22 - 330 -
+131.7) after its mean arrival, and the next engine takes them up to about
+391.0 ps (300 + 91.0) after its own. Two abutting engines on the same mean
+arrival keep about 134 ps of setup at SS, and the offset between their mean
+arrivals must stay inside it. At FF the worst output hold slack of the same
+report was +45.6 ps.
+
+With an empty buffer, a vector takes 23 cycles from port to port against the
+specification's 26, and the block delivers 21,601 MS/s per polarization
+against 21,250 (the bench's ``workload`` run under `Sign-off of both levels,
+flat timing <../runs/09-signoff.rst>`__).
+
+Clocks
+======
+
+``clk`` enters on the south edge on M7 and ``cfg_clk`` on M5, at the places
+given under Top pins. The two clocks are asynchronous. The block builds one
+tree from its ``clk`` pin and balances it across the hierarchy. Each tile's
+clock pin is a sink with the tile's own insertion, the SRAMs hang on the
+register tree by buffers of their own, and a tile whose registers lead the
+mean arrival of the top's registers by more than 12 ps gets delay buffers in
+front of its clock pin (`ECO on the routed database
+<../runs/08-route-eco.rst>`__). ``cfg_clk`` has a tree of its own.
+
+The mean arrival is taken midway between the early and the late arrival at
+each register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 13 13 13 21
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, mean arrival at the top's registers from the ``clk`` pin
+       (top's sign-off)
+     - 424.3 ps
+     - 306.4 ps
+     - 238.7 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - ``clk``, mean arrival at the tile's registers from the tile's ``clk``
+       pin (tile's sign-off)
+     - 208.0 ps
+     - 148.2 ps
+     - 114.4 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - ``clk``, mean arrival at all 43,839 flops of the block, with the
+       earliest and latest (flat)
+     - 427.2 ps (404.9 to 449.3)
+     - not timed
+     - 243.7 ps (226.0 to 251.8)
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - ``cfg_clk``, mean arrival at its registers (top's sign-off)
+     - 75.3 ps
+     - 52.9 ps
+     - 40.0 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - Skew at flops across the hierarchy, limit 120 ps (flat)
+     - 44.4 ps
+     - not timed
+     - 25.9 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - Port registers from the block's mean, limit 30 ps (flat)
+     - 18.9 ps
+     - not timed
+     - 16.5 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+
+The port budgets count from the mean arrival, so the chip's tree takes each
+engine's ``clk`` pin as a sink whose insertion delay is the top's mean
+arrival, 424.3 ps at SS and 238.7 ps at FF, and gives every engine of a row
+the same arrival at its pin. A difference between two abutting engines counts
+against the 134 ps of their link at SS. The stages upstream and downstream
+of the row are balanced to the same mean arrival. The constraints reserve
+22 ps of setup and 10 ps of hold uncertainty on ``clk`` in ``func``, and the
+chip's clock must need no more. ``cfg_clk`` needs no balance against
+``clk``. The host's registers on ``cfg_clk`` are balanced to the block's mean
+``cfg_clk`` arrival, which the 5 ns budgets count from.
+
+In ``shift`` both clocks run at 100 MHz with 300 ps of setup and 10 ps of hold
+uncertainty.
+
+Resets and start-up
+===================
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the ``cfg_clk`` side of the
+register port. Both are active low and asserted asynchronously. Each passes a
+two-flop synchronizer and two plain flops, and the last of these resets the
+domain synchronously. The chip can therefore drive either pin at any time,
+and each domain enters and leaves reset on its own clock. The clock of a
+domain must run while its reset is low, because the domain is in reset only
+from the third rising edge after the pin falls. The path from each reset pin
+to its synchronizer is bounded to one core period (740.7 ps) and has no
+removal check. The tile has no reset.
+
+A start-up after power-up takes these steps. Every access is the four-phase
+handshake of the interface specification's Register port section and takes at
+most 10 ``cfg_clk`` cycles once the core is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Step
+     - Action
+     - Condition
+   * - 1
+     - Run ``clk`` and ``cfg_clk``, hold ``scan_en`` at 0, and drive
+       ``rst_n`` and ``cfg_rst_n`` low.
+     - Each domain is in reset from the third rising edge of its clock.
+   * - 2
+     - Release both resets.
+     - ``in_valid`` is ignored at the first four rising ``clk`` edges after
+       ``rst_n`` rises, and ``cfg_req`` at the first four rising ``cfg_clk``
+       edges after ``cfg_rst_n`` rises.
+   * - 3
+     - Read ``ID`` (0x00).
+     - The core serves no access until ``READY_DELAY`` = 64 ``clk`` cycles
+       after its reset ends. A request raised earlier is held and served
+       then. ``ID`` reads 0x44425021.
+   * - 4
+     - Write the profile to ``PROFILE_DATA0`` to ``PROFILE_DATA2`` (0x10 to
+       0x18), then its index to ``PROFILE_WRITE`` (0x1C).
+     - Neither reset clears the profile store, so every profile is written
+       before it is first selected.
+   * - 5
+     - Write the index to ``PROFILE_SELECT`` (0x24) and read ``STATUS``
+       (0x08).
+     - ``STATUS.profile_valid`` (bit 0) is 1. Until a profile is selected,
+       every result is zero.
+   * - 6
+     - Send vectors on ``in_valid`` and ``in_data``.
+     - Results leave on ``out_valid`` and ``out_data``. The last results
+       leave only when later vectors, such as zero vectors, follow them.
+
+A core reset alone clears the active profile, and the host selects a profile
+again. The interface specification's Resets section gives the register
+contents after each reset and the outcome of an access in flight across one.
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, with no second domain and no
+power switch. The top's grid has rails on M1 and M2 and straps on M5 to M9.
+M8 (horizontal) and M9 (vertical) carry only supply, in straps of 2.0 um every
+6.0 um for each net. The M9 straps are the block's supply pins, and the chip
+connects to them. Each tile is joined from the top's M7 straps to its own M6
+straps, and no M6 strap of the top crosses a tile. The SRAMs' M4 supply rails
+are joined by M5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 straps
+     - Width
+     - Centers
+     - Length
+   * - ``VSS``
+     - 62
+     - 2.0 um
+     - x 2.54 um and every 6.0 um to 368.54 um
+     - y 0.531 to 242.469 um
+   * - ``VDD``
+     - 61
+     - 2.0 um
+     - x 5.54 um and every 6.0 um to 365.54 um
+     - y 0.531 to 242.469 um
+
+The places are those of the layout signed off in `Sign-off of both levels,
+flat timing <../runs/09-signoff.rst>`__. The static IR-drop limit of 3% per
+rail is shared as 1.0% inside a tile, from its M6 pins to its rails, and 2.0%
+in the top, from the bumps to the tile pins and the top's rails, because the
+drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 22 22 16 18
+
+   * - Level
+     - Share
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+     - Ideal supply on
+     - Run
+   * - tile
+     - 1.0%
+     - 0.175% (1.2 mV)
+     - 0.148% (1.04 mV)
+     - its 26 M6 straps of each net
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - top
+     - 2.0%
+     - 0.85% (5.9 mV), estimate
+     - 0.834% (5.84 mV), estimate
+     - its 61 and 62 M9 straps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+
+The drops are static, with each tile at its own sign-off power and each
+SRAM counted at 2 mW. The two levels together drop about 1.0% against the 3%.
+The top's figure takes every M9 strap as an ideal supply along its whole
+length. A chip that feeds the straps from fewer points adds the drop along the
+straps, which this figure leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power on the bench's workload at TT
+     - Run
+   * - tile
+     - 24.8 mW
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - top, the whole block
+     - 302.4 mW (estimate), of it 285.3 mW in the tiles and SRAMs
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+
+Scan
+====
+
+The block has full scan in 17 chains. Chains 0 to 15 are on ``clk``. Each
+starts at its ``scan_in`` pin, threads a share of the top's registers by
+place, then one of the two chains of a tile, and ends at its ``scan_out`` pin.
+Chains 2t and 2t+1 end in tile t. Chain 16 holds the 75 scanned ``cfg_clk``
+registers. The chains run through the flops' inverted outputs, so a chain of
+an odd length gives out the complement of what was shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top registers
+     - Tile chain
+     - Length
+     - Inverting
+   * - 0, 2, 4, 8, 10, 12, 14
+     - ``clk``
+     - 117
+     - chain 0 of tile t (2,622)
+     - 2,739
+     - yes
+   * - 6
+     - ``clk``
+     - 118
+     - chain 0 of tile 3 (2,622)
+     - 2,740
+     - no
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``clk``
+     - 118
+     - chain 1 of tile t (2,622)
+     - 2,740
+     - no
+   * - 16
+     - ``cfg_clk``
+     - 75
+     - none
+     - 75
+     - yes
+
+The lengths and polarities are those that the scan shift run (``make
+scan-shift``) traced in the routed netlists of the signed-off layouts and
+shifted through, and every chain passed (`Sign-off of both levels, flat
+timing <../runs/09-signoff.rst>`__). That run drove ``cfg_clk`` from the same
+clock as ``clk``, held both resets inactive and left the functional inputs
+unknown.
+
+In ``shift``, ``scan_en`` is 1, which selects every flop's scan input and
+opens every clock gate through its test enable, and both clocks run at
+100 MHz. The top met setup in ``shift`` by +123.1 ps at SS (`Sign-off of both
+levels, flat timing <../runs/09-signoff.rst>`__). In ``func``, ``scan_en`` is
+held at 0.
+
+In the routed netlist of the top signed off in `Sign-off of both levels, flat
+timing <../runs/09-signoff.rst>`__, 14 flops stay off the chains. They are
+both stages of the three register-port synchronizers and the four flops of
+each reset synchronizer, since a scanned stage would break its synchronizer in
+``shift``. Every flop of the tile is on a chain. The SRAMs have no test logic
+around them.
+
+SRAMs
+=====
+
+The block holds ten SRAM macros of the ASAP7 kit. Eight two-port
+``fakeregfile_128x64`` form the elastic buffer, one slice for each tile, and
+two single-port ``fakeram7_128x64`` form the profile store. Their views are the
+kit's own LEF and Liberty. The Liberty is typical only and serves every corner,
+so every timing path, power figure and IR drop that involves an SRAM is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Lower-left corner, R0
+     - Holds
+   * - ``u_buffer.g_slice[0].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 48.625, 106.416 um
+     - samples of tile 0
+   * - ``u_buffer.g_slice[7].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 62.169, 106.416 um
+     - samples of tile 7
+   * - ``u_buffer.g_slice[1].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 134.209, 106.416 um
+     - samples of tile 1
+   * - ``u_buffer.g_slice[6].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 147.753, 106.416 um
+     - samples of tile 6
+   * - ``u_profile.u_store.u_macro0``
+     - ``fakeram7_128x64``
+     - 168.596, 112.416 um
+     - profile bits [63:0]
+   * - ``u_profile.u_store.u_macro1``
+     - ``fakeram7_128x64``
+     - 190.500, 112.416 um
+     - profile bits [127:64]
+   * - ``u_buffer.g_slice[2].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 219.745, 106.416 um
+     - samples of tile 2
+   * - ``u_buffer.g_slice[5].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 233.289, 106.416 um
+     - samples of tile 5
+   * - ``u_buffer.g_slice[3].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 305.329, 106.416 um
+     - samples of tile 3
+   * - ``u_buffer.g_slice[4].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - 318.873, 106.416 um
+     - samples of tile 4
+
+The places are those of the layout signed off in `Sign-off of both levels,
+flat timing <../runs/09-signoff.rst>`__. The kit has no layout for these
+macros, and the GDS merge was allowed to leave their cells empty. In the top's
+GDS the cells ``fakeregfile_128x64`` and ``fakeram7_128x64`` hold no shape at
+all, not even a boundary, and the ten instances of them stand at the corners
+above. Sign-off's DRC and LVS took the macros as black boxes by their LEF
+pins.
+
+Integration merges the SRAMs' layouts into these two cells by name and then
+runs the chip's DRC and LVS over them. The layouts must match the kit's LEF
+that the top was routed against, its pins, obstructions and M4 supply rails
+included. The top reaches every pin of a buffer slice along M4 from the
+channel on its west side, with M5 blocked over the pin column, and joins the
+macros' M4 rails with M5 straps.
+
+Timing
+======
+
+Sign-off timed each level alone at SS, TT and FF in both modes. It timed the
+top with each tile by its Liberty view, so the top's slack leaves out the
+paths inside the tiles. Flat timing (``make flat-timing``) times both routed
+netlists as one design with the SPEF of each level, at SS and FF in both
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Setup, SS
+     - Hold, FF
+     - Run
+   * - tile, sign-off
+     - +1.3 ps
+     - +7.5 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - top, sign-off, tiles by their views
+     - +91.0 ps
+     - +13.6 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+   * - whole block, flat
+     - +9.2 ps
+     - +7.6 ps
+     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+
+The block can be timed in the chip in two ways. One takes the top's netlist,
+SPEF and resolved SDC with the tile's Liberty views, and the other both
+netlists and both SPEF files as one design. In both the SRAMs are timed by the
+kit's views.
+
+Enable and broadcast paths
+--------------------------
+
+The enable runs from ``en_q`` at the spine center to the clock gates of the
+tiles and to the top's registers that it holds, and the broadcast from
+``profile_q`` to the operand registers of the multipliers. Both are ordinary
+single-cycle paths with no exception. ``hard_paths.txt`` lists every endpoint
+with its setup and hold slack at SS and FF, from flat timing of the routed
+hierarchy in functional mode, and says in its header how the absence of
+exceptions was checked. The worst slack of each group (`Hand-off views and
+the hard path list <../runs/11-handoff-views.rst>`__):
+
+.. list-table:: Worst slack in ps
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Setup, SS / FF
+     - Hold, SS / FF
+   * - enable, the 46 clock gates of each tile
+     - 368
+     - +152.2 / +383.0
+     - +196.0 / +107.5
+   * - enable, the top's own registers and clock gates
+     - 106
+     - +295.8 / +469.1
+     - +61.5 / +24.5
+   * - broadcast, the 220 operand registers of each tile
+     - 1,760
+     - +120.9 / +408.9
+     - +130.9 / +67.6
+
+The thinnest hold of the enable group is a scan input at the top
+(``u_profile.profile_q[73]``), which the enable reaches through the scan
+chain. The worst of each tile is in ``hard_paths_summary.rst``.
+
+Estimates and unchecked items
+=============================
+
+The items below rest on the sign-off runs of `Sign-off of both levels, flat
+timing <../runs/09-signoff.rst>`__.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Status
+     - Reason
+   * - SRAM paths, top power, top IR drop
+     - estimates
+     - The SRAM views are typical only, and the SRAMs' power is what their
+       Liberty and the 2 mW counted for each macro state.
+   * - Power figures
+     - one workload at TT
+     - The bench's ``workload`` run sends vectors back to back with
+       near-Gaussian samples under one profile. Activity comes from a
+       simulation without cell delays over 3,007.9 ns, so glitch power is left
+       out.
+   * - DRC
+     - sampled windows
+     - The deck runs on windows that the command draws, 36 of 80 in the tile
+       and 190 of 950 at the top. Two more draws on the tile and one on the
+       top judged no marker either. How far the draws overlap was not worked
+       out, so the share of windows checked at least once is not known. The
+       router reported no marker on either whole die.
+   * - SRAM layouts
+     - not in the GDS
+     - The kit has no layout for the SRAMs. DRC and LVS took them as black
+       boxes by their LEF pins.
+   * - LVS
+     - traced, not extracted
+     - The kit has no LVS deck. The GDS's metal and vias were traced to the
+       cells' pins, the tiles to their pins at the top, and the SRAMs were
+       black boxes.
+   * - Antenna
+     - not checked
+     - The kit has no antenna rules.
+   * - Parasitics
+     - one extraction
+     - The flow's extraction serves every corner, with the same wire
+       capacitance at SS and FF.
+   * - Test patterns, fault coverage
+     - not made
+     - Scan was checked by shifting through every chain only.
+   * - Crossings in ``shift``
+     - not searched
+     - The crossing check of sign-off searched ``func``. In ``shift`` only the
+       chains shift.
+   * - Scan in the equivalence checks
+     - compared with ``scan_en`` at 0
+     - ``scan_out`` was not compared, and the scan shift run covers the chains.
