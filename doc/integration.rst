@@ -142,11 +142,14 @@ replaces ``build/handoff`` as a whole. It runs no sign-off.
 
 From a clean checkout, ``make signoff`` builds both levels to GDS, runs ``make
 handoff``, and then runs the ``signoff`` command on the tile and on the top and
-the project's own checks. It needs the tools listed in Tools of the flow, the
-ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the ``signoff``
-command. On a clean clone of commit 231d591 it ran for 62.5 minutes with 8
-threads and rebuilt the signed-off layouts byte for byte (`Sign-off of both
-levels, flat timing <../runs/09-signoff.rst>`__).
+the project's own checks, among them ``make handoff-check``, which holds the
+tile's LEF, GDS labels and Liberty views to its netlist and times the top on
+those views against flat timing, and ``make handoff-sdc-check``, which times
+the resolved SDC against the project's. It needs the tools listed in Tools of
+the flow, the ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the
+``signoff`` command. On a clean clone of commit 231d591 it ran for 62.5 minutes
+with 8 threads and rebuilt the signed-off layouts byte for byte (`Sign-off of
+both levels, flat timing <../runs/09-signoff.rst>`__).
 
 Outline and pins
 ================

@@ -703,6 +703,10 @@ Its runs are ``workload`` (sustained traffic, giving the latency and
 throughput figures and the activity for power), ``subcarrier_rate`` (input at
 21.25 of 21.6 GS/s, so the buffer runs dry repeatedly), ``random_gaps``,
 ``empty_edge`` (a vector arriving in the cycle the buffer empties),
-``overflow``, ``profile_switch``, ``impulse``, ``core_reset``, ``cfg_reset``,
+``overflow``, ``profile_switch``, ``impulse`` (followed by a replay of the
+case files after a core reset), ``core_reset``, ``cfg_reset``,
 ``reset_offsets`` (a core reset at every cycle offset across a read and
-across a write) and ``saturation``.
+across a write), ``saturation`` and ``host_order`` (the register port driven
+out of the four-phase order, against the interface specification's table of
+outcomes). The tile's configuration runs the same bench with a separate
+``model_cases`` run in place of ``host_order``.

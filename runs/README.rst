@@ -255,3 +255,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not judged
      - not judged
      - 368 hold buffers in the ECO, not kept
+   * - `Release 1.0 <13-release.rst>`__, goals, bench and mutants
+     - 69c54ab, d2d2a82
+     - goals on the routed levels, bench and mutants of the top
+     - not timed
+     - not timed
+     - not timed
+     - not rerun
+     - not rerun
+     - die 7,236.1 / 90,108 um2 against 7,370 / 91,400
