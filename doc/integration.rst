@@ -147,9 +147,10 @@ tile's LEF, GDS labels and Liberty views to its netlist and times the top on
 those views against flat timing, and ``make handoff-sdc-check``, which times
 the resolved SDC against the project's. It needs the tools listed in Tools of
 the flow, the ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the
-``signoff`` command. On a clean clone of commit 231d591 it ran for 62.5 minutes
-with 8 threads and rebuilt the signed-off layouts byte for byte (`Sign-off of
-both levels, flat timing <../runs/09-signoff.rst>`__).
+``signoff`` command. On a clean clone of release 1.0 it ran for 70.9 minutes
+with 8 threads, and ``make handoff`` after it for 1.9 minutes, and it rebuilt
+the signed-off layouts byte for byte (`Release 1.0
+<../runs/13-release.rst>`__).
 
 Outline and pins
 ================

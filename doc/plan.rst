@@ -19,8 +19,12 @@ Implementation").
 The block is built on ASAP7 for 1.35 GHz (period 0.7407 ns) at the SS corner
 (0.63 V, 100 C). It is hardened in two levels. ``dbp_tile`` is a logic-only
 partition placed eight times, and ``dbp_top`` holds the eight tiles, ten SRAM
-macros and the top's own logic. The estimate is 36,000 cells per tile and
-22,000 cells of the top's own, about 310,000 placed cells in all.
+macros and the top's own logic. The first estimate was 36,000 cells per tile
+and 22,000 cells of the top's own, about 310,000 placed cells in all. At the
+first synthesis, with two positions per tile, the tile came to about 28,000
+cells and the top's own logic to about 5,600, with 229,000 synthesized and
+268,000 placed cells over the block. Nothing in the function is missing, so
+the planned size is corrected to these figures.
 
 The number of sample positions per tile is the package constant
 ``POSITIONS_PER_TILE``. It is planned as 2 and accepted as 1. Every width in
@@ -446,13 +450,17 @@ The tile outline is fixed from the first placed tile at 74.034 by 97.740 um,
 66% of its core taken by the synthesized cells. A placed tile is taken on to
 the clock tree when its worst setup slack on placement estimates is -37 ps (5%
 of the period) or better, which repair after the tree is expected to recover.
-The tiles stand in two rows of four on either side of a horizontal spine 42.24
-um tall. The upper row is placed R0 and the lower row MX, so both rows face the
-spine with the tile's south edge. The die is 370.632 by 243.12 um (1.52:1). Its
-width is four tiles, three channels of 11.52 um and two margins of 19.968 um
-for the input and output registers and the links that cross the spine. Its
-height is two tiles, the spine, 4.32 um below the lower row and 1.08 um above
-the upper row.
+The die-area goals of the sign-off limits are the outlines that 66% utilization
+of the tile's placed cells gives, 7,370 um2 per tile and 91,400 um2 for the
+die. The tiles stand in two rows of four on either side of a horizontal spine
+42.24 um tall. The upper row is placed R0 and the lower row MX, so both rows
+face the spine with the tile's south edge. The die is 370.632 by 243.12 um
+(1.52:1). Its width is four tiles, three channels of 11.52 um and two margins
+of 19.968 um for the input and output registers and the links that cross the
+spine. Its height is two tiles, the spine, 4.32 um below the lower row and 1.08
+um above the upper row. The tiles stand on the placement grid, so the placed
+channels are 11.50 to 11.55 um wide, the spine is 42.264 um tall, and the rows
+lie 4.332 um above the die's south edge and 1.044 um below its north edge.
 
 .. code-block:: text
 

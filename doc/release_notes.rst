@@ -5,11 +5,15 @@ Whelk-DBP release notes
 Release 1.0
 ===========
 
-Release 1.0 is the first hand-off of Whelk-DBP to chip integration. The RTL
-is the one frozen at commit 4b15d2c, and the layouts of both levels are those
-of commit 8d4d824, which ``make signoff`` rebuilds byte for byte from a clean
+Release 1.0 is the first hand-off of Whelk-DBP to chip integration. The RTL is
+the one frozen at commit 4b15d2c, and the layouts of both levels are those of
+commit 8d4d824, which ``make signoff`` rebuilds byte for byte from a clean
 checkout. Both levels are signed off at the specification's targets, and the
-enable and broadcast paths close at both corners without exceptions.
+enable and broadcast paths close at both corners without exceptions. Release
+1.0 is commit 981f32d (tag ``v1.0``). ``make signoff`` and ``make handoff`` on
+a clean clone of it gave SIGNOFF PASS at both levels on the locked limits,
+passed every own check and rebuilt the layouts byte for byte (`Release 1.0
+<../runs/13-release.rst>`__).
 
 Contents
 --------

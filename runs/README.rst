@@ -264,3 +264,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - not rerun
      - not rerun
      - die 7,236.1 / 90,108 um2 against 7,370 / 91,400
+   * - `Release 1.0 <13-release.rst>`__, make signoff on a clean clone
+     - 981f32d (v1.0)
+     - sign-off, both levels, and make handoff
+     - tile +1.3, top +91.0 (sign-off)
+     - 0
+     - tile +7.5, top +13.6 (sign-off)
+     - 0
+     - 0
+     - same DEFs as 8d4d824
