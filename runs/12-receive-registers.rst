@@ -159,5 +159,28 @@ What was not done
 
 Both levels were not laid out again, since no tile better than the one of
 8d4d824 came out, and the whole sign-off of record 09 still stands for that
-layout. The trees above were judged on the flow's own timing, not by sign-off.
+layout. The flat timing and skew tables therefore have no after column. Those
+of the layout kept are in record 09, and the release run of record 13 gave
+them again unchanged. The trees above were judged on the flow's own timing, not by sign-off.
 Registers clocked earlier than the mean were not tried.
+
+Flat timing of the layout kept, SS, from the release run:
+
+.. code-block:: text
+
+   overall    worst paths                  9.2      23.5       -  ok
+   enable     every endpoint             152.2      61.5     474  ok
+   broadcast  all tiles                  120.9     130.9    1760  ok
+   seam       7W->0W                     190.8     130.1     162  ok
+   seam       0W->7W                     272.5     130.6     162  ok
+   skew       block                      404.9     427.2     449.3   43839  ok     44.4 (limit 120)
+   skew       tile means and top         404.9     425.3     449.3    1895  ok     44.4 (limit 50)
+   skew       port registers             408.3     427.2     442.0    1026  ok     18.9 (limit 30)
+
+and FF:
+
+.. code-block:: text
+
+   overall    worst paths                245.9       7.6       -  ok
+   neighbour  2W->1E                     554.5      35.5     162  ok
+   skew       block                      226.0     243.7     251.8   43839  ok     25.9 (limit 120)
