@@ -12,6 +12,12 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# power taken on the bench's workload, functional mode, typical corner
+[power]
+mode = "func"
+corner = "TT"
+workload = "test=workload,seed=1"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -28,3 +34,8 @@ uncertainty_ns = [0.010, 0.300]
 [[goal]]
 figure = "die_area_um2"
 max = 7370
+
+# 10% below the 24.80 mW of release 1.0; 24 instances of the block on the die
+[[goal]]
+figure = "power_mw"
+max = 22.3

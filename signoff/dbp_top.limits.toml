@@ -12,7 +12,11 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# power taken on the bench's workload, functional mode, typical corner
 [power]
+mode = "func"
+corner = "TT"
+workload = "test=workload,seed=1"
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram7_128x64 = 2.0
 
@@ -79,3 +83,8 @@ min = 21250
 [[goal]]
 figure = "die_area_um2"
 max = 91400
+
+# 10% below the 302.4 mW of release 1.0, the SRAMs' fixed 20 mW left out of the cut
+[[goal]]
+figure = "power_mw"
+max = 274.1
