@@ -567,8 +567,13 @@ registers lie within 30 ps of the mean arrival. After the tree is built, a
 tile whose registers lead the mean arrival of the top's registers by more than
 12 ps gets delay buffers in front of its clock pin, one at a time.
 
-Clock gates are the kit's ICG behind the wrapper ``dbp_clock_gate``, one per
-stage and lane, about 40 in a tile, with the test enable on ``scan_en``.
+Clock gates are the kit's ICG behind the wrapper ``dbp_clock_gate``, with the
+test enable on ``scan_en``. A tile has one gate on ``enable`` for each stage
+and lane (46) and one copy gate for each group of profile copies (17). At the
+top, each SRAM clock pin has a gate of its own in the SRAM wrapper (18). The
+Power section gives the enables of the copy and SRAM gates. The gate of an
+SRAM clock stands on the register tree where the SRAM's own clock buffer would
+stand, so the SRAM keeps the arrival of the registers around it.
 
 Scan
 ====
@@ -590,6 +595,34 @@ over the whole block, and LVT is unrestricted.
 
 The SRAM models are typical only. The buffer and store access times in the
 budgets below and the SRAM share of the IR drop are therefore estimates.
+
+Power is taken on the bench's workload run at TT in ``func``. In that run the
+buffer is read, and ``en_q`` is high, in about 76% of the cycles, and the
+profile store is accessed in under 0.1%. Three kinds of clock gate keep
+registers and SRAMs from clocking when their contents cannot change.
+
+- The enable gates hold every datapath register of a tile while ``en_q`` is
+  low.
+- An SRAM clock pin is gated by its own port's access. A buffer macro's write
+  clock is enabled by the buffer write and its read clock by the feeder read,
+  and each profile macro's clock by the store enable. A macro does nothing at
+  an edge with its enable low, so the gate changes no stored word and no read
+  data. The SRAMs' Liberty views charge energy on every clock edge whatever
+  the enables are, so this gate is what removes it.
+- A copy gate holds a group of profile copies in a tile unless its next value
+  differs from the one it holds. The groups are the filter taps of each lane
+  (4), the smoothing taps of each position (2), each stage of the profile
+  delay (8) and each stage of the weight delay (3). A group's gate is enabled
+  by ``enable`` and by a comparison of the group's input with its own
+  contents, so every copy register takes exactly the value that it would take
+  without the gate, in every cycle. After a core reset ``profile_q`` is zero,
+  the copies differ from it, and they clear during the flush as before.
+
+The comparisons of the filter taps and of the first profile delay stage start
+at the tile's ``profile`` pins, so they are broadcast paths. They end at the
+copy gates' enables, close as single-cycle paths within the ``profile`` budget
+below and belong to the broadcast paths of the path list. The copy gates add no
+tile pin and no pipeline stage.
 
 Budgets
 =======
