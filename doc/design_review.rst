@@ -6,6 +6,8 @@ The plan was reviewed before any design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. The fixed plan was then reviewed once more, which gave R9 to R12.
+The copy gates and SRAM clock gates of release 1.1 were reviewed in the same
+way before their RTL was written, which gave R13 to R19.
 Every finding was accepted and fixed in the plan, and no requirement was
 eased. The last column names the testbench run or the flow run that shows the
 fix.
@@ -151,3 +153,64 @@ fix.
      - Tile 6 west is tied to code 4 (beyond the neighbour, toward position
        15), and tile 6 east to 0.
      - ``impulse`` run
+   * - R13
+     - Power-up in a four-state simulation. Every copy register starts
+       unknown, so its comparison is unknown, the copy gate's enable is
+       unknown and the kit's flop model keeps the copy unknown through the
+       flush and after a nonzero profile is selected. Results stay unknown
+       for the whole run, where the enable-gated copies cleared at the first
+       flush edge.
+     - medium
+     - The flag register ``zero_profile_q`` is set while all ``profile`` pins
+       are zero and opens every copy gate, so the copies load at every
+       enabled edge from a core reset until the first select.
+     - Four-state simulation of the RTL and of the routed netlists, which
+       selects a nonzero profile and fails on an unknown ``out_data`` bit
+       after the first delivered vector
+   * - R14
+     - The broadcast path from the ``profile`` pins through the 48-bit
+       comparison and the AND with ``enable`` to a copy gate's enable, whose
+       clock is early, came to about 379 ps (396 ps with 5% OCV) on a small
+       netlist, against 407.4 ps inside the tile less 22 ps of uncertainty.
+       It had been the widest port path of the tile.
+     - medium
+     - The share stays. The copy gates' enables and the flag are broadcast
+       endpoints, timed as single-cycle paths and listed in the path list.
+     - Sign-off's slack check of the tile, the flow's ``profile`` slack table
+       and the broadcast rows of the path list
+   * - R15
+     - The comparisons add about 690 cells (85 um2) to each tile, which
+       takes utilization over 66% at the fixed outline, and the plan did not
+       say what gives way.
+     - medium
+     - The outline and the die-area goals stay. Synthesis gives 28,579 cells
+       per tile against 27,967, and the placed utilization of 68.5% stays
+       inside the floorplan check's range of 62% to 70%.
+     - Floorplan check and sign-off's goals check
+   * - R16
+     - The copy gates save about 0.7 to 1.0 mW per tile, against the 2.5 mW
+       cut of the tile's power goal, and the plan stated no saving.
+     - medium
+     - The power record states each lever's saving as sign-off measured it.
+     - Power record of release 1.1
+   * - R17
+     - A copy gate or an SRAM gate that is forced open gives the same results,
+       so faults and mutants that force it open cannot be found at the ports.
+     - low
+     - The plan states that these enables are power-only. Mutants of this
+       kind that sign-off's draw contains are listed with their reason.
+     - Sign-off's mutants check
+   * - R18
+     - The plan gave no counts at one position per tile and did not name the
+       SRAM gates' enables.
+     - low
+     - The plan gives 2, 1, 9 and 3 copy groups at one position and names the
+       enables ``wen_in``, ``ren_in`` and ``ce_in``.
+     - None needed
+   * - R19
+     - A group that holds one field in two registers but compares only one
+       can keep a stale value in the other through a core reset, so results
+       are not zero under the zero profile.
+     - low
+     - Each comparison covers every register bit of its group.
+     - Equivalence proof of the tile and the ``core_reset`` run

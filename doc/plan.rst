@@ -569,8 +569,9 @@ tile whose registers lead the mean arrival of the top's registers by more than
 
 Clock gates are the kit's ICG behind the wrapper ``dbp_clock_gate``, with the
 test enable on ``scan_en``. A tile has one gate on ``enable`` for each stage
-and lane (46) and one copy gate for each group of profile copies (17). At the
-top, each SRAM clock pin has a gate of its own in the SRAM wrapper (18). The
+and lane (46) and one copy gate for each group of profile copies (17, or 15 at
+one position per tile). At the top, each SRAM clock pin has a gate of its own
+in the SRAM wrapper (18). The
 Power section gives the enables of the copy and SRAM gates. The gate of an
 SRAM clock stands on the register tree where the SRAM's own clock buffer would
 stand, so the SRAM keeps the arrival of the registers around it.
@@ -597,32 +598,48 @@ The SRAM models are typical only. The buffer and store access times in the
 budgets below and the SRAM share of the IR drop are therefore estimates.
 
 Power is taken on the bench's workload run at TT in ``func``. In that run the
-buffer is read, and ``en_q`` is high, in about 76% of the cycles, and the
-profile store is accessed in under 0.1%. Three kinds of clock gate keep
+buffer is read in about 75% of the cycles, ``en_q`` is high in about 76% and
+the profile store is accessed in under 0.1%. Three kinds of clock gate keep
 registers and SRAMs from clocking when their contents cannot change.
 
 - The enable gates hold every datapath register of a tile while ``en_q`` is
   low.
 - An SRAM clock pin is gated by its own port's access. A buffer macro's write
-  clock is enabled by the buffer write and its read clock by the feeder read,
-  and each profile macro's clock by the store enable. A macro does nothing at
-  an edge with its enable low, so the gate changes no stored word and no read
-  data. The SRAMs' Liberty views charge energy on every clock edge whatever
-  the enables are, so this gate is what removes it.
+  clock is enabled by the buffer write (``wen_in``) and its read clock by the
+  feeder read (``ren_in``), and each profile macro's clock by the store enable
+  (``ce_in``). A macro does nothing at an edge with its enable low, so the gate
+  changes no stored word and no read data. The SRAMs' Liberty views charge
+  energy on every clock edge whatever the enables are, so this gate is what
+  removes it.
 - A copy gate holds a group of profile copies in a tile unless its next value
   differs from the one it holds. The groups are the filter taps of each lane
   (4), the smoothing taps of each position (2), each stage of the profile
-  delay (8) and each stage of the weight delay (3). A group's gate is enabled
-  by ``enable`` and by a comparison of the group's input with its own
-  contents, so every copy register takes exactly the value that it would take
-  without the gate, in every cycle. After a core reset ``profile_q`` is zero,
-  the copies differ from it, and they clear during the flush as before.
+  delay (8) and each stage of the weight delay (3). At one position per tile
+  they are 2, 1, 9 and 3. A group's gate is enabled by ``enable`` and by a
+  comparison of the group's input with every register bit of the group, so
+  every copy register takes exactly the value that it would take without the
+  gate, in every cycle.
+
+The tile has no reset, so its copies power up unknown, and a copy whose
+contents are unknown compares as unknown in a four-state simulation and would
+never load. A flag register in the tile, ``zero_profile_q``, is set at every
+edge at which all ``profile`` pins are zero, and it opens every copy gate. From
+a core reset until the host selects a profile, ``profile_q`` is zero, so the
+copies load at every enabled edge and clear during the flush as before. A
+profile of all zeros keeps the gates open, which costs power and changes no
+result.
 
 The comparisons of the filter taps and of the first profile delay stage start
-at the tile's ``profile`` pins, so they are broadcast paths. They end at the
-copy gates' enables, close as single-cycle paths within the ``profile`` budget
-below and belong to the broadcast paths of the path list. The copy gates add no
-tile pin and no pipeline stage.
+at the tile's ``profile`` pins, so they are broadcast paths, and so is the zero
+test of the flag. They end at the copy gates' enables and at the flag, close as
+single-cycle paths within the ``profile`` share below and belong to the
+broadcast paths of the path list. The copy gates' enables are clocked early, by
+the gate's place in the tree, so they are the tightest ``profile`` paths in the
+tile. The comparisons add about 600 cells to the tile, whose outline stays as
+planned. The copy gates add no tile pin and no pipeline stage.
+
+A forced-open copy gate or SRAM gate gives the same results, so no test at the
+ports can find such a fault. Its only effect is power.
 
 Budgets
 =======
