@@ -36,6 +36,16 @@ module dbp_tile
   // scan chains are stitched after placement
   assign scan_out = '0;
 
+  // zero profile flag
+  // The profile copies load only a changed value, so copies that power up unknown would stay unknown in a
+  // four-state simulation. While the broadcast profile is zero, as it is from a core reset until the first select,
+  // the flag opens every copy gate and the copies clear during the flush.
+  logic zero_profile_q;
+
+  always_ff @(posedge clk) begin
+    zero_profile_q <= profile == '0;
+  end
+
   // input register and own sample delay
   // The last stage holds the vector SAMPLE_LAG behind the input register.
   logic [POSITIONS_PER_TILE-1:0][SAMPLE_LAG:0][POSITION_BITS-1:0] own_samples;
@@ -47,6 +57,7 @@ module dbp_tile
     ) u_sample_delay (
       .clk    (clk),
       .enable (enable),
+      .refresh(1'b0),
       .scan_en(scan_en),
       .data_in(samples_in[POSITION_BITS*i +: POSITION_BITS]),
       .stages (own_samples[i])
@@ -126,6 +137,7 @@ module dbp_tile
       dbp_tile_filter u_filter (
         .clk    (clk),
         .enable (enable),
+        .refresh(zero_profile_q),
         .scan_en(scan_en),
         .samples(lane_window),
         .taps   (profile[FILTER_FIELD_BITS-1:0]),
@@ -155,6 +167,7 @@ module dbp_tile
     ) u_power_delay (
       .clk    (clk),
       .enable (enable),
+      .refresh(1'b0),
       .scan_en(scan_en),
       .data_in(power[i]),
       .stages (own_powers[i])
@@ -190,10 +203,12 @@ module dbp_tile
 
   dbp_tile_delay #(
     .WIDTH(SMOOTH_FIELD_BITS + WEIGHT_BITS),
-    .DEPTH(PROFILE_HOLD)
+    .DEPTH(PROFILE_HOLD),
+    .CHANGE_ONLY(1'b1)
   ) u_profile_delay (
     .clk    (clk),
     .enable (enable),
+    .refresh(zero_profile_q),
     .scan_en(scan_en),
     .data_in(profile[PROFILE_BITS-1:FILTER_FIELD_BITS]),
     .stages (profile_copies)
@@ -203,10 +218,12 @@ module dbp_tile
 
   dbp_tile_delay #(
     .WIDTH(WEIGHT_BITS),
-    .DEPTH(SMOOTH_STAGES)
+    .DEPTH(SMOOTH_STAGES),
+    .CHANGE_ONLY(1'b1)
   ) u_weight_delay (
     .clk    (clk),
     .enable (enable),
+    .refresh(zero_profile_q),
     .scan_en(scan_en),
     .data_in(profile_copies[PROFILE_HOLD-1][SMOOTH_FIELD_BITS +: WEIGHT_BITS]),
     .stages (weight_copies)
@@ -222,6 +239,7 @@ module dbp_tile
     dbp_tile_smooth u_smooth (
       .clk     (clk),
       .enable  (enable),
+      .refresh (zero_profile_q),
       .scan_en (scan_en),
       .powers  (power_window[i]),
       .taps    (smooth_taps),
@@ -234,6 +252,7 @@ module dbp_tile
     ) u_sample_hold (
       .clk    (clk),
       .enable (enable),
+      .refresh(1'b0),
       .scan_en(scan_en),
       .data_in(filtered[i]),
       .stages (held_samples)

@@ -3,6 +3,7 @@ module dbp_tile_filter
 (
   input  logic                                         clk,
   input  logic                                         enable,
+  input  logic                                         refresh,
   input  logic                                         scan_en,
   input  logic [2*EXCHANGE_SAMPLES:0][COMPLEX_BITS-1:0] samples,
   input  logic [FILTER_FIELD_BITS-1:0]                 taps,
@@ -49,13 +50,36 @@ module dbp_tile_filter
     .gated_clk(result_clk)
   );
 
-  // pre-add symmetric pairs, copy the taps
+  // tap copy, clocked only when the broadcast taps differ from it, or on refresh
+  logic                         copy_load;
+  logic                         copy_clk;
+  logic [FILTER_FIELD_BITS-1:0] tap_copy;
+
+  assign copy_load = enable & (refresh | (taps != tap_copy));
+
+  dbp_clock_gate u_copy_gate (
+    .clk      (clk),
+    .enable   (copy_load),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    tap_copy <= taps;
+  end
+
+  // pre-add symmetric pairs
   logic signed [SAMPLE_BITS-1:0]     center_real;
   logic signed [SAMPLE_BITS-1:0]     center_imag;
   logic signed [PAIR_BITS-1:0]       pair_real [1:FILTER_TAPS-1];
   logic signed [PAIR_BITS-1:0]       pair_imag [1:FILTER_TAPS-1];
   logic signed [FILTER_TAP_BITS-1:0] tap_real  [FILTER_TAPS];
   logic signed [FILTER_TAP_BITS-1:0] tap_imag  [FILTER_TAPS];
+
+  for (genvar k = 0; k < FILTER_TAPS; k++) begin : g_tap
+    assign tap_real[k] = tap_copy[2*FILTER_TAP_BITS*k +: FILTER_TAP_BITS];
+    assign tap_imag[k] = tap_copy[2*FILTER_TAP_BITS*k+FILTER_TAP_BITS +: FILTER_TAP_BITS];
+  end
 
   always_ff @(posedge preadd_clk) begin
     center_real <= samples[CENTER][SAMPLE_BITS-1:0];
@@ -64,10 +88,6 @@ module dbp_tile_filter
       pair_real[k] <= $signed(samples[CENTER-k][SAMPLE_BITS-1:0]) + $signed(samples[CENTER+k][SAMPLE_BITS-1:0]);
       pair_imag[k] <= $signed(samples[CENTER-k][COMPLEX_BITS-1:SAMPLE_BITS])
                     + $signed(samples[CENTER+k][COMPLEX_BITS-1:SAMPLE_BITS]);
-    end
-    for (int k = 0; k < FILTER_TAPS; k++) begin
-      tap_real[k] <= taps[2*FILTER_TAP_BITS*k +: FILTER_TAP_BITS];
-      tap_imag[k] <= taps[2*FILTER_TAP_BITS*k+FILTER_TAP_BITS +: FILTER_TAP_BITS];
     end
   end
 

@@ -3,6 +3,7 @@ module dbp_tile_smooth
 (
   input  logic                                   clk,
   input  logic                                   enable,
+  input  logic                                   refresh,
   input  logic                                   scan_en,
   input  logic [2*EXCHANGE_POWERS:0][POWER_BITS-1:0] powers,
   input  logic [SMOOTH_FIELD_BITS-1:0]            taps,
@@ -39,18 +40,37 @@ module dbp_tile_smooth
     .gated_clk(sum_clk)
   );
 
-  // pre-add symmetric pairs, take the taps
+  // tap copy, clocked only when the taps differ from it, or on refresh
+  logic                         copy_load;
+  logic                         copy_clk;
+  logic [SMOOTH_FIELD_BITS-1:0] tap_copy;
+
+  assign copy_load = enable & (refresh | (taps != tap_copy));
+
+  dbp_clock_gate u_copy_gate (
+    .clk      (clk),
+    .enable   (copy_load),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    tap_copy <= taps;
+  end
+
+  // pre-add symmetric pairs
   logic [POWER_BITS-1:0]      center;
   logic [PAIR_BITS-1:0]       pair [1:SMOOTH_TAPS-1];
   logic [SMOOTH_TAP_BITS-1:0] tap  [SMOOTH_TAPS];
+
+  for (genvar m = 0; m < SMOOTH_TAPS; m++) begin : g_tap
+    assign tap[m] = tap_copy[SMOOTH_TAP_BITS*m +: SMOOTH_TAP_BITS];
+  end
 
   always_ff @(posedge preadd_clk) begin
     center <= powers[CENTER];
     for (int m = 1; m < SMOOTH_TAPS; m++) begin
       pair[m] <= powers[CENTER-m] + powers[CENTER+m];
-    end
-    for (int m = 0; m < SMOOTH_TAPS; m++) begin
-      tap[m] <= taps[SMOOTH_TAP_BITS*m +: SMOOTH_TAP_BITS];
     end
   end
 
