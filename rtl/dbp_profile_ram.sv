@@ -2,6 +2,7 @@ module dbp_profile_ram
   import dbp_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          enable,
   input  logic                          write,
   input  logic [PROFILE_INDEX_BITS-1:0] address,
@@ -12,14 +13,31 @@ module dbp_profile_ram
   localparam int MACRO_BITS = 64;
   localparam int WORD_BITS = 2 * MACRO_BITS;
 
+  logic                 macro0_clock;
+  logic                 macro1_clock;
   logic [WORD_BITS-1:0] word_write;
   logic [WORD_BITS-1:0] word_read;
 
   // bits above the profile are stored as zero
   assign word_write = WORD_BITS'(write_data);
 
+  // macro clock gates
+  dbp_clock_gate u_gate0 (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro0_clock)
+  );
+
+  dbp_clock_gate u_gate1 (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro1_clock)
+  );
+
   fakeram7_128x64 u_macro0 (
-    .clk     (clk),
+    .clk     (macro0_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
@@ -28,7 +46,7 @@ module dbp_profile_ram
   );
 
   fakeram7_128x64 u_macro1 (
-    .clk     (clk),
+    .clk     (macro1_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -107,6 +107,7 @@ module dbp_top
 
   dbp_top_buffer u_buffer (
     .clk         (clk),
+    .scan_en     (scan_en),
     .reset_n     (reset_n),
     .write_valid (input_valid),
     .write_data  (input_data),
@@ -141,6 +142,7 @@ module dbp_top
   // profile store and broadcast register
   dbp_top_profile u_profile (
     .clk              (clk),
+    .scan_en          (scan_en),
     .reset_n          (reset_n),
     .en_q             (en_q),
     .store_enable     (store_enable),

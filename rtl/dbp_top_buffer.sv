@@ -2,6 +2,7 @@ module dbp_top_buffer
   import dbp_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
   input  logic                         reset_n,
   input  logic                         write_valid,
   input  logic [VECTOR_BITS-1:0]       write_data,
@@ -71,6 +72,7 @@ module dbp_top_buffer
   for (genvar r = 0; r < TILES; r++) begin : g_slice
     dbp_buffer_ram u_ram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write),
       .write_address (write_pointer_q),
       .write_data    (write_data[r*TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS]),

@@ -2,6 +2,7 @@ module dbp_top_profile
   import dbp_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          reset_n,
   input  logic                          en_q,
   input  logic                          store_enable,
@@ -18,6 +19,7 @@ module dbp_top_profile
 
   dbp_profile_ram u_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (store_enable),
     .write      (store_write),
     .address    (store_address),
