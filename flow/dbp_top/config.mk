@@ -81,11 +81,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export SLEW_MARGIN = 20
 
 # clock tree
-# One tree from the clk port. The tiles' clock pins are sinks with the insertion of their view, and the memories
-# hang on the register tree by buffers of their own. The skew limit leaves room in the top's share of 50 ps.
+# One tree from the clk port. The tiles' clock pins are sinks with the insertion of their view, and the memories'
+# clock gates hang on the register tree in place of leaf buffers. The skew limit leaves room in the top's share of
+# 50 ps.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export MEMORY_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk fakeram7_128x64/clk
-export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+export MEMORY_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/memory_clocks.tcl

@@ -36,32 +36,25 @@ foreach net [$block getNets] {
     lappend leaves [list $input [root_port $input] $x $y]
 }
 
-# a buffer of its own for each memory, beside the leaves
-# Each memory gets a buffer of its own at its clock pins, fed from the net that feeds the nearest leaf buffer of
-# its clock. It then stands at the same depth of the tree as the registers around it, and the load of its clock
-# pins slows no leaf that also clocks registers or clock gates.
-set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
-if {$buffer_master eq "NULL"} {
-    error "cts: no cell $::env(MEMORY_CLOCK_BUFFER)"
+# memory clock gates beside the memories, on the register tree
+# Each gate is placed beside the clock pin that it drives and fed from the net that feeds the nearest leaf buffer of
+# its clock, in place of a leaf buffer of its own. The memory then stands at the same depth of the tree as the
+# registers around it, and the load of the gate slows no leaf that also clocks registers or other clock gates.
+# The RTL's gate is the smallest ICG, which drove a memory clock pin of 25 fF at the slew limit and clocked the
+# memories up to 130 ps after the registers. Each gate is therefore sized to MEMORY_CLOCK_GATE.
+set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+    error "cts: no cell $::env(MEMORY_CLOCK_GATE)"
 }
-set memories [dict create]
-dict for {name port} $::memory_clock_roots {
-    lassign [split $name /] inst_name pin
-    dict lappend memories $inst_name [list $pin $port]
-}
-dict for {inst_name pins} $memories {
-    set memory [$block findInst $inst_name]
-    set iterms [lmap entry $pins { $memory findITerm [lindex $entry 0] }]
-    set port [lindex $pins 0 1]
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+dict for {gate_name entry} $::memory_clock_gates {
+    lassign $entry memory_name pin clock_pin port
+    set gate [$block findInst $gate_name]
+    if {![$gate swapMaster $gate_master]} {
+        error "cts: $gate_name can't become $::env(MEMORY_CLOCK_GATE)"
     }
-    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [[[$block findInst $memory_name] findITerm $pin] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     foreach leaf $leaves {
         lassign $leaf net root x y
@@ -73,22 +66,14 @@ dict for {inst_name pins} $memories {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of $port near $inst_name"
+        error "cts: no leaf of $port near $memory_name/$pin"
     }
-    set buffer_name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
-    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-    $buffer setLocation [expr {$pin_x - [$buffer_master getWidth]}] $pin_y
-    $buffer setPlacementStatus PLACED
-    set clock_net [odb::dbNet_create $block "${buffer_name}_clk"]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $clock_net
-    foreach iterm $iterms {
-        $iterm connect $clock_net
-    }
-    puts [format "cts: %s clocked by %s from %s, %.1f um from the leaf" $inst_name $buffer_name [$best getName] [ord::dbu_to_microns $best_distance]]
+    $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $clock_pin] connect $best
+    puts [format "cts: %s/%s gated by %s from %s, %.1f um from the leaf" $memory_name $pin $gate_name [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
 }
-global_connect
 
 # tile clocks to the mean
 # The tree builder balances each tile's clock pin with the insertion that the tile's view gives, yet the tiles'
