@@ -46,11 +46,13 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "inputs of $$(notdir $$(basename $$@)) changed"; fi
 endef
 
-# $(call route_eco,ORFS_MAKE,RESULTS_DIR) runs the ECO on 5_2_detail.odb into 5_2_route.odb, then fill
+# $(call route_eco,ORFS_MAKE,RESULTS_DIR,STEPS) runs the ECO on 5_2_detail.odb into 5_2_route.odb, then the level's
+# own steps on that database, then fill
 define route_eco
 	rm -f $(2)/5_2_route.odb
 	$(1) run RUN_SCRIPT=$(ROUTE_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco
 	test -s $(2)/5_2_route.odb
+	$(3)
 	$(1) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
@@ -71,7 +73,7 @@ $(eval $(call content_hash,$(TILE_STAMPS)/floorplan.sha,$(TILE_STAMPS)/synth.sha
 $(eval $(call content_hash,$(TILE_STAMPS)/place.sha,$(TILE_STAMPS)/floorplan.sha $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/placed_timing.tcl,))
 $(eval $(call content_hash,$(TILE_STAMPS)/cts.sha,$(TILE_STAMPS)/place.sha $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
 $(eval $(call content_hash,$(TILE_STAMPS)/route.sha,$(TILE_STAMPS)/cts.sha,))
-$(eval $(call content_hash,$(TILE_STAMPS)/eco.sha,$(TILE_STAMPS)/route.sha $(ROUTE_ECO_SCRIPT),))
+$(eval $(call content_hash,$(TILE_STAMPS)/eco.sha,$(TILE_STAMPS)/route.sha $(ROUTE_ECO_SCRIPT) $(ROOT)/flow/common/threshold_recovery.tcl,))
 $(eval $(call content_hash,$(TILE_STAMPS)/final.sha,$(TILE_STAMPS)/eco.sha,))
 $(eval $(call content_hash,$(TILE_STAMPS)/abstract.sha,$(TILE_STAMPS)/final.sha $(ROOT)/flow/common/abstract.tcl,))
 
@@ -105,7 +107,7 @@ $(TILE_RESULTS)/5_2_detail.odb: $(TILE_STAMPS)/route.sha $(TILE_RESULTS)/4_cts.o
 	mv $(TILE_RESULTS)/5_2_route.odb $@
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/eco.sha $(TILE_RESULTS)/5_2_detail.odb
-	$(call route_eco,$(TILE_ORFS),$(TILE_RESULTS))
+	$(call route_eco,$(TILE_ORFS),$(TILE_RESULTS),$(call tile_run,threshold_recovery.tcl,5_2_recovery,))
 
 final-tile: $(TILE_RESULTS)/6_final.def
 $(TILE_RESULTS)/6_final.def: $(TILE_STAMPS)/final.sha $(TILE_RESULTS)/5_route.odb

@@ -44,6 +44,7 @@ export CTS_MAX_SKEW = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/repair_timing.tcl
 export HOLD_SLACK_MARGIN = 8
+export HOLD_CELLS = */HB*
 
 # ECO on the routed tile
 # The receive registers' pin paths carry hold buffers and miss setup by a few ps once routed. The margins cover the
@@ -51,5 +52,13 @@ export HOLD_SLACK_MARGIN = 8
 # flat timing at the top.
 export ECO_SETUP_MARGIN = 6
 export ECO_HOLD_MARGIN = 6
+
+# threshold recovery after the ECO
+# Cells that keep more than the ECO's margins and a cushion of slack go to a slower threshold, in batches of a few
+# hundred, so that the tile draws less power at the same margins.
+export RECOVERY_SETUP_MARGIN = 6
+export RECOVERY_HOLD_MARGIN = 6
+export RECOVERY_SLACK_CUSHION = 4
+export RECOVERY_BATCH = 300
 
 include $(TILE_FLOW)/../../tools/pnr.mk
