@@ -87,6 +87,7 @@ export SLEW_MARGIN = 20
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export MEMORY_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk fakeram7_128x64/clk
 export MEMORY_CLOCK_GATE = ICGx5_ASAP7_75t_L
+export MEMORY_CLOCK_DRIVER = BUFx6f_ASAP7_75t_R
 export CTS_MAX_SKEW = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/memory_clocks.tcl

@@ -46,6 +46,7 @@ set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
 if {$gate_master eq "NULL"} {
     error "cts: no cell $::env(MEMORY_CLOCK_GATE)"
 }
+set gated_nets [dict create]
 dict for {gate_name entry} $::memory_clock_gates {
     lassign $entry memory_name pin clock_pin port
     set gate [$block findInst $gate_name]
@@ -71,8 +72,32 @@ dict for {gate_name entry} $::memory_clock_gates {
     $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
     $gate setPlacementStatus PLACED
     [$gate findITerm $clock_pin] connect $best
+    dict set gated_nets [$best getName] $best
     puts [format "cts: %s/%s gated by %s from %s, %.1f um from the leaf" $memory_name $pin $gate_name [$best getName] \
         [ord::dbu_to_microns $best_distance]]
+}
+
+# drivers of the nets that took gates
+# A gate's clock pin loads its net like several leaf buffers, and the tree may drive that net with a small buffer
+# sized for its own leaves alone. One such BUFx2 took four gates and clocked the feeder registers on its leaves
+# 55 ps after the mean. A driver weaker than MEMORY_CLOCK_DRIVER becomes that cell.
+set driver_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_DRIVER)]
+if {$driver_master eq "NULL"} {
+    error "cts: no cell $::env(MEMORY_CLOCK_DRIVER)"
+}
+regexp {^BUFx(\d+)} $::env(MEMORY_CLOCK_DRIVER) -> least_drive
+dict for {name net} $gated_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive < $least_drive} {
+            set old [[$driver getMaster] getName]
+            if {![$driver swapMaster $driver_master]} {
+                error "cts: [$driver getName] can't become $::env(MEMORY_CLOCK_DRIVER)"
+            }
+            puts "cts: [$driver getName] on $name from $old to $::env(MEMORY_CLOCK_DRIVER)"
+        }
+    }
 }
 
 # tile clocks to the mean
