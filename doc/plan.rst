@@ -573,8 +573,11 @@ and lane (46) and one copy gate for each group of profile copies (17, or 15 at
 one position per tile). At the top, each SRAM clock pin has a gate of its own
 in the SRAM wrapper (18). The
 Power section gives the enables of the copy and SRAM gates. The gate of an
-SRAM clock stands on the register tree where the SRAM's own clock buffer would
-stand, so the SRAM keeps the arrival of the registers around it.
+SRAM clock is placed at the SRAM's clock pin and fed from the net that feeds
+the nearest leaf buffer of the register tree, so the SRAM is clocked at about
+the depth of the feeder and input registers that it talks to. The flow sizes
+these gates up, because the smallest ICG drives the 25 fF SRAM clock pin at the
+slew limit.
 
 Scan
 ====
