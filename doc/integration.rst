@@ -12,11 +12,15 @@ the block holds eight instances of the hardened tile ``dbp_tile`` and ten SRAM
 macros of the ASAP7 kit. The function is specified in the plan, and what is
 seen at the ports and registers in the interface specification.
 
-Layout figures are those of the layouts of commit 8d4d824, on which both
-levels were signed off (`Sign-off of both levels, flat timing
-<../runs/09-signoff.rst>`__). Each figure names the run record that made it.
-Figures that rest on the SRAMs' typical-only views are estimates and are
-marked so.
+Each figure names the run record that made it. Release 1.1 gave the block
+clock gates for power and was laid out again (`Release 1.1
+<../runs/15-release-1-1.rst>`__). Its figures for power and IR drop are given
+below, and its timing, skew and path list figures are in the README and in
+that record. The other layout figures here are those of release 1.0's
+layouts, of commit 8d4d824 (`Sign-off of both levels, flat timing
+<../runs/09-signoff.rst>`__), and are not taken again. Pins, outlines,
+constraints and budgets are the same in both releases. Figures that rest on
+the SRAMs' typical-only views are estimates and are marked so.
 
 Hand-off views
 ==============
@@ -400,7 +404,7 @@ Clocks
 given under Top pins. The two clocks are asynchronous. The block builds one
 tree from its ``clk`` pin and balances it across the hierarchy. Each tile's
 clock pin is a sink with the tile's own insertion, the SRAMs hang on the
-register tree by buffers of their own, and a tile whose registers lead the
+register tree by their own clock gates, and a tile whose registers lead the
 mean arrival of the top's registers by more than 12 ps gets delay buffers in
 front of its clock pin (`ECO on the routed database
 <../runs/08-route-eco.rst>`__). ``cfg_clk`` has a tree of its own.
@@ -570,19 +574,19 @@ drops of the two levels add.
      - Run
    * - tile
      - 1.0%
-     - 0.175% (1.2 mV)
-     - 0.148% (1.04 mV)
+     - 0.127% (0.89 mV)
+     - 0.145% (1.02 mV)
      - its 26 M6 straps of each net
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - `Release 1.1 <../runs/15-release-1-1.rst>`__
    * - top
      - 2.0%
-     - 0.85% (5.9 mV), estimate
-     - 0.834% (5.84 mV), estimate
+     - 0.621% (4.35 mV), estimate
+     - 0.651% (4.56 mV), estimate
      - its 61 and 62 M9 straps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - `Release 1.1 <../runs/15-release-1-1.rst>`__
 
 The drops are static, with each tile at its own sign-off power and each
-SRAM counted at 2 mW. The two levels together drop about 1.0% against the 3%.
+SRAM counted at 2 mW. The two levels together drop about 0.8% against the 3%.
 The top's figure takes every M9 strap as an ideal supply along its whole
 length. A chip that feeds the straps from fewer points adds the drop along the
 straps, which this figure leaves out.
@@ -594,11 +598,18 @@ straps, which this figure leaves out.
      - Power on the bench's workload at TT
      - Run
    * - tile
-     - 24.8 mW
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - 22.97 mW
+     - `Release 1.1 <../runs/15-release-1-1.rst>`__
    * - top, the whole block
-     - 302.4 mW (estimate), of it 285.3 mW in the tiles and SRAMs
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - 265.2 mW (estimate), of it 248.8 mW in the tiles and SRAMs
+     - `Release 1.1 <../runs/15-release-1-1.rst>`__
+
+The tiles' profile copies load only when the profile changes, and each SRAM
+clock pin is gated by its port's own access, so the SRAMs draw clock power in
+the cycles that read or write them. Release 1.0 drew 24.8 mW in a tile and
+302.4 mW over the block on the same workload. The block's power follows the
+share of cycles with ``en_q`` high and the buffer's read and write rate: the
+workload holds ``en_q`` high in 76% of its cycles.
 
 Scan
 ====

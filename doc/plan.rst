@@ -569,8 +569,8 @@ tile whose registers lead the mean arrival of the top's registers by more than
 
 Clock gates are the kit's ICG behind the wrapper ``dbp_clock_gate``, with the
 test enable on ``scan_en``. A tile has one gate on ``enable`` for each stage
-and lane (46) and one copy gate for each group of profile copies (17, or 15 at
-one position per tile). At the top, each SRAM clock pin has a gate of its own
+and lane (44) and one copy gate for each group of profile copies (17, or 15 at
+one position per tile), 61 in all. At the top, each SRAM clock pin has a gate of its own
 in the SRAM wrapper (18). The
 Power section gives the enables of the copy and SRAM gates. The gate of an
 SRAM clock is placed at the SRAM's clock pin and fed from the net that feeds
@@ -643,6 +643,17 @@ planned. The copy gates add no tile pin and no pipeline stage.
 
 A forced-open copy gate or SRAM gate gives the same results, so no test at the
 ports can find such a fault. Its only effect is power.
+
+As built, a tile draws 22.97 mW and the whole block 265.2 mW (an estimate,
+since the SRAMs' views are typical only) on the workload, against 24.80 and
+302.4 mW before the gates. The copy gates save about 1.0 mW in each tile and
+the SRAM gates about 22 mW at the top. The tile's clock tree stays as the tree
+builder makes it, with leaf buffers that give about 37 ps of slew at the
+registers. Smaller leaf buffers save about 0.6 mW but lengthen the insertion
+and the slew so far that the send registers miss their 148 ps by 6 to 9 ps.
+After the routed ECO, cells whose paths keep setup slack to spare move to a
+slower threshold, and the hold repair after the tree uses the kit's hold
+cells, which save 0.4 mW each over buffer chains on the scan hops.
 
 Budgets
 =======

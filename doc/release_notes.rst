@@ -2,6 +2,137 @@
 Whelk-DBP release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 cuts the block's power on the bench's workload. The locked limits
+gained a power goal at each level, 10% below release 1.0 (22.3 mW for the tile
+and 274.1 mW for the top, the SRAMs' fixed 2 mW each left out of the cut), and
+fix the power check's mode, corner and workload run. The top meets its goal at
+265.2 mW. The tile comes to 22.97 mW, 0.67 mW over its goal, after three
+levers, so that goal stands in signoff/pending and neither level is signed off
+in full: the tile's verdict is SIGNOFF OPEN on that one goal and the top's
+verdict is OPEN through the tile's (`Power of release 1.1
+<../runs/14-power.rst>`__). Every other target of release 1.0 holds. Release
+1.1 is the commit tagged ``v1.1``, and `Release 1.1
+<../runs/15-release-1-1.rst>`__ records the sign-off of its layouts.
+
+What changed
+------------
+
+- Copy gates in the tile. The filter taps of each lane, the smoothing taps and
+  each stage of the profile and weight delays load through a clock gate that
+  opens only when the group's input differs from its contents, or while the
+  broadcast profile is zero (``zero_profile_q``, for four-state simulations
+  after power-up). Results are bit-exact as before. The plan's Power section
+  describes them and the design review's R13 to R19 their review.
+- SRAM clock gates at the top. Each buffer macro's write and read clocks and
+  each profile macro's clock are gated by the port's own enable, because the
+  SRAMs' views charge energy on every clock edge. The flow hangs the gates on
+  the register tree beside the SRAMs and gives the nets that take them a
+  driver of at least BUFx6f.
+- Threshold recovery in the tile flow. After the routed ECO, cells whose paths
+  keep setup slack to spare go to a slower threshold, in batches that are taken
+  back where worst setup or hold would fall under 6 ps.
+- Hold cells in the tile's hold repair after the clock tree, in place of
+  buffer chains on the scan hops.
+- The path list now has 2,402 endpoints, 594 enable and 1,808 broadcast. The
+  136 copy gates' enables join the enable paths, and in each tile the five
+  copy gates that compare the ``profile`` pins and the zero-profile flag join
+  the broadcast paths.
+- runs/signoff.csv holds the figures of the new layouts.
+
+The bench, the interface, the pins, the outlines and the constraints are those
+of release 1.0.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Figure
+     - Target
+     - Release 1.1
+     - Release 1.0
+   * - Power, tile
+     - 22.3 mW
+     - 22.97 mW (pending)
+     - 24.80 mW
+   * - Power, top (estimate)
+     - 274.1 mW
+     - 265.2 mW
+     - 302.36 mW
+   * - Sign-off verdict, tile / top
+     - SIGNOFF PASS
+     - OPEN / OPEN, on the tile's power goal
+     - PASS / PASS
+   * - Setup at SS, tile / top (sign-off)
+     - >= 0
+     - +4.8 / +55.3 ps
+     - +1.3 / +91.0 ps
+   * - Hold at FF, tile / top (sign-off)
+     - >= 0
+     - +2.5 / +13.2 ps
+     - +7.5 / +13.6 ps
+   * - Flat timing, setup at SS / hold at FF
+     - >= 0
+     - +1.2 / +8.2 ps
+     - +9.2 / +7.6 ps
+   * - Enable paths, setup / hold, SS and FF
+     - >= 0, no exception
+     - 594 endpoints: +91.8 and +371.3 / +79.8 and +35.2 ps
+     - +152.2 and +383.0 / +61.5 and +24.5 ps
+   * - Broadcast paths, setup / hold, SS and FF
+     - >= 0, no exception
+     - 1,808 endpoints: +51.0 and +343.7 / +141.7 and +80.4 ps
+     - +120.9 and +408.9 / +130.9 and +67.6 ps
+   * - Skew across the hierarchy, flat, SS
+     - 120 ps
+     - 55.3 ps
+     - 44.4 ps
+   * - Static IR drop, tile / top
+     - 1.0% / 2.0%
+     - 0.145% / 0.65% (top an estimate)
+     - 0.175% / 0.85%
+   * - SLVT share, tile / top / block
+     - 25%
+     - 9.2% / 8.8% / 9.2%
+     - 16.4% / 4.3% / 15.7%
+   * - Die area, tile / top
+     - 7,370 / 91,400 um2
+     - 7,236.1 / 90,108 um2
+     - the same
+   * - Latency / throughput
+     - 26 cycles / 21,250 MS/s
+     - 23 cycles / 21,601 MS/s
+     - the same
+   * - Mutants, all / control, top
+     - 85% / 70%
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+
+Known limitations and open items
+--------------------------------
+
+- The tile's power goal is missed by 0.67 mW. What is left is mostly the clock
+  pins of 5,245 scan flip-flops clocked in 76% of the cycles and the
+  datapath's switching. Smaller clock buffers save about 0.6 mW more but miss
+  setup by 6 to 9 ps on the send registers' output paths.
+- The tile's hold margin at FF is +2.5 ps at sign-off, against +7.5 ps in
+  release 1.0: at some ends of the routed ECO more hold would cost setup.
+- A forced-open copy gate or SRAM gate changes no result, so no test at the
+  ports finds it. Sign-off's mutant runs prove such mutants equivalent and set
+  them aside.
+- Mutant 16 of the top's ``all`` draw, the feeder's slice 3 taking the SRAM's
+  read data in place of zeros on flush steps, can't be shown at any port
+  (`Release 1.1 <../runs/15-release-1-1.rst>`__). Sign-off's rule set it aside
+  in the runs of record 13 and in this release's, and the clean-clone run of
+  release 1.0's last commit counted it as a survivor (29 of 30).
+- Every limitation and open item of release 1.0 below still holds, apart from
+  the tile's setup margin, which is +4.8 ps.
+
 Release 1.0
 ===========
 

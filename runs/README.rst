@@ -273,3 +273,84 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - same DEFs as 8d4d824
+   * - `Power <14-power.rst>`__, tree at 60 ps with BUFx4 to BUFx8
+     - d7a9434 with tree arguments
+     - tile, detailed routing and ECO
+     - after ECO -9.1
+     - not judged
+     - after ECO +5.4
+     - not judged
+     - not judged
+     - 24.17 mW, not kept
+   * - `Power <14-power.rst>`__, copy gates
+     - 18540ce
+     - tile, detailed routing and ECO
+     - after ECO +7.1
+     - 0
+     - after ECO +8.2
+     - not judged
+     - not judged
+     - 23.83 mW
+   * - `Power <14-power.rst>`__, copy gates and the tree at 60 ps
+     - 18540ce with tree arguments
+     - tile, detailed routing and ECO
+     - after ECO -7.5
+     - -385.2
+     - after ECO +2.3
+     - not judged
+     - not judged
+     - 23.27 mW, not kept
+   * - `Power <14-power.rst>`__, copy gates and BUFx6f leaves
+     - 18540ce with tree arguments
+     - tile, detailed routing and ECO
+     - after ECO +0.1
+     - 0
+     - after ECO +7.8
+     - not judged
+     - not judged
+     - 24.03 mW, not kept
+   * - `Power <14-power.rst>`__, threshold recovery
+     - 18540ce and the recovery stage
+     - tile, recovery after the ECO
+     - +7.3 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - not judged
+     - not judged
+     - 23.40 mW
+   * - `Power <14-power.rst>`__, recovery with the tree at 60 ps and 20 ps of skew
+     - 18540ce with tree arguments
+     - tile, recovery after the ECO
+     - -6.3 (sign-off)
+     - not judged
+     - +4.8 (sign-off)
+     - not judged
+     - not judged
+     - 23.73 mW, not kept
+   * - `Power <14-power.rst>`__, recovery and hold cells
+     - 9f9fa18
+     - tile, recovery after the ECO
+     - +4.8 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - not judged
+     - 22.97 mW, 4,915.2 um2 of cells
+   * - `Power <14-power.rst>`__, SRAM clock gates, release 1.0 tiles
+     - 5ccd992
+     - top, detailed routing and ECO
+     - +16.7 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - not judged
+     - 279.71 mW (estimate)
+   * - `Release 1.1 <15-release-1-1.rst>`__, make signoff on the release's layouts
+     - b9e8ad8
+     - sign-off, both levels, own checks
+     - tile +4.8, top +55.3 (sign-off)
+     - 0
+     - tile +2.5, top +13.2 (sign-off)
+     - 0
+     - 0
+     - tile 22.97 mW, top 265.2 mW
