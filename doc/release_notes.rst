@@ -14,8 +14,9 @@ levers, so that goal stands in signoff/pending and neither level is signed off
 in full: the tile's verdict is SIGNOFF OPEN on that one goal and the top's
 verdict is OPEN through the tile's (`Power of release 1.1
 <../runs/14-power.rst>`__). Every other target of release 1.0 holds. Release
-1.1 is the commit tagged ``v1.1``, and `Release 1.1
-<../runs/15-release-1-1.rst>`__ records the sign-off of its layouts.
+1.1 is commit f213fa0 (tag ``v1.1``). ``make signoff`` and ``make handoff``
+on a clean clone of it gave the verdicts and figures below again, with the
+same layouts byte for byte (`Release 1.1 <../runs/15-release-1-1.rst>`__).
 
 What changed
 ------------

@@ -5,8 +5,8 @@ Release 1.1
 Release 1.1 keeps the layouts of commit b9e8ad8, whose tile carries the copy
 gates, threshold recovery and hold cells and whose top carries the SRAM clock
 gates of `Power of release 1.1 <14-power.rst>`__. This record gives the
-sign-off of those layouts and the mutant that sign-off's runs count in two
-ways.
+sign-off of those layouts, the mutant that sign-off's runs count in two ways,
+and the clean-clone run of the release, commit f213fa0 (tag ``v1.1``).
 
 Sign-off of the release layouts
 ===============================
@@ -129,3 +129,47 @@ flush vector. The
 mutant is a survivor that no test at the ports can catch, so it needs no new
 test. The bench is locked in this release and was not changed.
 
+Clean-clone run
+===============
+
+Release 1.1 is commit f213fa0 (tag ``v1.1``). It was cloned next to the
+project's other checkouts, so that the lock check compared the locked limits,
+and built with an empty build folder, an empty home and the environment of
+CI. ``make signoff`` ran first and ``make handoff`` after it. CI's own run
+(``.ci/run`` on another clean clone of the same commit) shared the machine for
+the first 34 minutes of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Exit
+     - Wall time
+   * - ``make signoff NUM_THREADS=8``
+     - 0
+     - 5,299 s (88.3 minutes)
+   * - ``make handoff NUM_THREADS=8``
+     - 0
+     - 157 s
+   * - ``.ci/run`` (``make ci NUM_THREADS=8``)
+     - 0
+     - 2,035 s (33.9 minutes)
+
+.. code-block:: text
+
+   SIGNOFF OPEN dbp_tile (not signed off): 27 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN dbp_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+   hard path list: 2,402 endpoints in build/flat/hard_paths.txt
+   0 mismatches (tolerance 5.0 ps on the worst slack of each group)
+   0 rows failed, tolerance 0.1 ps
+   MANIFEST.txt: 25 files
+
+The routed DEFs of both levels came out identical, byte for byte, to those of
+the build that the section above signed off, and the GDS files have the same
+size. Every figure of both sign-off reports came out the same but the bench's
+simulation time, and so did the flat timing tables. The README's figures
+therefore stand as written. The own checks passed as before: both floorplan
+checks, the SLVT share, flat timing (0 rows failed in each table), the view
+checks, the hand-off SDC check, the scan shift and the four-state check.

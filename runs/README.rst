@@ -354,3 +354,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - tile 22.97 mW, top 265.2 mW
+   * - `Release 1.1 <15-release-1-1.rst>`__, make signoff on a clean clone
+     - f213fa0 (v1.1)
+     - sign-off, both levels, and make handoff
+     - tile +4.8, top +55.3 (sign-off)
+     - 0
+     - tile +2.5, top +13.2 (sign-off)
+     - 0
+     - 0
+     - same DEFs as b9e8ad8
