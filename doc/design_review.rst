@@ -7,7 +7,11 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. The fixed plan was then reviewed once more, which gave R9 to R12.
 The copy gates and SRAM clock gates of release 1.1 were reviewed in the same
-way before their RTL was written, which gave R13 to R19.
+way before their RTL was written, which gave R13 to R19. The spare cells of
+release 1.2 and the metal-only change of release 1.3 were reviewed before
+either was built, which gave S1 to S3. S2 and S3 concern the spares and the
+base, and their rows follow. S1 concerns the change's function and joins the
+table with it.
 Every finding was accepted and fixed in the plan, and no requirement was
 eased. The last column names the testbench run or the flow run that shows the
 fix.
@@ -214,3 +218,33 @@ fix.
      - low
      - Each comparison covers every register bit of its group.
      - Equivalence proof of the tile and the ``core_reset`` run
+   * - S2
+     - Spare scan flops as first planned stopped the flow and broke the scan
+       checks. A dont_touch flop stops the tree builder, both scan stitchers
+       chained every ``SDFH`` instance, so a spare with its clock and scan
+       enable tied would join a chain and break it in shift, and skipped by
+       the stitchers it would count as a scan flop off its chain and off
+       ``scan_en``.
+     - high
+     - Spare flops are FIRM but not dont_touch, and a check after routing
+       shows every spare present, unmoved and unresized. The stitchers skip
+       ``spare_*``. The floorplan check and the chain trace count spare flops
+       apart and show each one inert. A spare that a change uses is checked
+       as a chained register.
+     - Scan shift through every chain of both routed levels, the post-route
+       spare check, and the floorplan and chain checks, each seen to fail on
+       a moved or resized spare and on a spare flop that is chained or not
+       tied (record 16)
+   * - S3
+     - The base of a metal-only change could not be rebuilt and matched. The
+       GDS carries write time stamps, so two builds of one layout differ in
+       their bytes, and a change made in the RTL would re-synthesize the base
+       from the new RTL, so its digests would never match.
+     - high
+     - From release 1.2 on, the RTL, the testbench, the constraints and the
+       scripts that build both levels stay as release 1.2 has them. A change
+       puts its RTL and testbench edits in a patch that make applies to a
+       copy. The routed DEFs are matched by SHA-256 digests and the GDS by an
+       XOR of the layouts.
+     - Clean-clone run of release 1.2, which rebuilds both levels, matches
+       the recorded DEF digests and shows no GDS XOR difference (record 17)

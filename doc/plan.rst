@@ -588,6 +588,104 @@ registers, stitched by location after the floorplan. Tile t's chains take
 ``scan_in[2t+1:2t]`` and drive ``scan_out[2t+1:2t]``. Chain 16 holds the
 ``cfg_clk`` registers. No chain ends on a synchronizer's first stage.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a fix found after tape-out can be made
+in metal alone. Spares are grouped in clusters of 17 cells of the kit, each at
+the smallest drive and the threshold that the flow uses most (RVT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+     - Inputs tied to
+   * - ``SDFHx1`` scan flop
+     - 2
+     - TIELO (``CLK``, ``SE``, ``D``, ``SI``)
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - TIEHI
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - TIEHI
+   * - ``AO22x1`` (a two-input mux with an inverter)
+     - 2
+     - TIEHI
+   * - ``XOR2x1``
+     - 1
+     - TIEHI
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     -
+
+A cluster takes two neighbouring rows, 4.54 um wide, with one free site
+between cells. Its outputs are open. The instances are named
+``spare_<place>_<kind>_<n>``, the ties ``spare_<place>_tielo`` and
+``spare_<place>_tiehi``, and their nets ``spare_<place>_low`` and
+``spare_<place>_high``.
+
+The tile has a cluster near the centre of each field of a 4 by 5 grid over
+its core, 18.0 by 19.1 um, so that every register lies within about 15 um of a
+cluster. The registers of the neighbour links and their port buffers stand
+beside the west and east pins and have the tile's tightest port paths, so
+clusters keep 12 um from those edges up to 12 um above the highest neighbour
+pin, and the four clusters there move inward by about 5 um. The 20 clusters
+hold 340 cells and 40.2 um2, 0.8% of the tile's cell area. The top has 19
+clusters beside its own logic, 323 cells and 38.2 um2, about 2% of its own cell
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clusters
+     - Count
+     - Place
+   * - ``spare_port_core0`` to ``2``
+     - 3
+     - west of the broadcast region, beside the register port's core side
+   * - ``spare_flow0`` to ``2``
+     - 3
+     - east of the broadcast region, beside the flow control
+   * - ``spare_feeder0`` to ``7``
+     - 8
+     - beside each tile's feeder strip, toward the middle of the spine
+   * - ``spare_output0`` to ``2``
+     - 3
+     - west of the output register column
+   * - ``spare_port_cfg0``, ``1``
+     - 2
+     - at the south pins under the middle channel, beside the register
+       port's ``cfg_clk`` side
+
+The clusters are inserted after the power grid and before any placement, at
+the free spot nearest their planned point, outside every region and memory pin
+channel. They are FIRM, so no placer, repair or tree step moves them. The
+combinational spares, the ties and the tie nets are dont_touch, so repair
+neither sizes nor removes them. The spare flops are not dont_touch, since the
+tree builder stops at a dont_touch flop, and a check after routing shows that
+every spare is present, in its place and at its size. The spare flops' clocks
+are tied, so they are no sinks of the tree, and both scan stitchers pass over
+``spare_*``. The floorplan check and the chain trace count spare flops apart
+and hold each one inert (``CLK``, ``SE``, ``D`` and ``SI`` on a tie, ``QN``
+open), while every other scan flop is on a chain with its scan enable from
+``scan_en``.
+
+A metal-only change takes a spare's inputs off the tie net, wires them and its
+output to the logic it joins, and reroutes only the nets that change. A spare
+flop that a change uses joins the ``clk`` tree at a leaf buffer, is stitched
+into the nearest chain, and from then on is checked as a chained register. The
+spares draw leakage alone, since none of their inputs switches.
+
+From release 1.2 on, the RTL, the testbench, the constraints and the scripts
+that build both levels stay as release 1.2 has them, so that make rebuilds the
+base of later metal-only changes. A change keeps its RTL and testbench edits
+as a patch that make applies to a copy. The SHA-256 digests of both routed DEFs
+are recorded with the release, and a rebuild is matched against them. The GDS
+carries write time stamps, so layouts are compared by an XOR, never by their
+bytes.
+
 Power
 =====
 
