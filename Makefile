@@ -56,6 +56,9 @@ define route_eco
 	$(1) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
+# spare insertion, at both levels
+SPARE_FILES = $(ROOT)/flow/common/spare_cells.tcl $(ROOT)/flow/common/spares.mk
+
 # tile
 TILE_DIR = $(BUILD)/dbp_tile
 TILE_RESULTS = $(TILE_DIR)/results
@@ -69,7 +72,7 @@ TILE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_SDC=$(TILE_SDC) \
 tile_run = $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
 $(eval $(call content_hash,$(TILE_STAMPS)/synth.sha,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_tile.tcl),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT))
-$(eval $(call content_hash,$(TILE_STAMPS)/floorplan.sha,$(TILE_STAMPS)/synth.sha $(TILE_CONFIG) $(wildcard $(ROOT)/flow/dbp_tile/*.tcl) $(ROOT)/flow/common/scan_swap.tcl,PNR_DONT_USE))
+$(eval $(call content_hash,$(TILE_STAMPS)/floorplan.sha,$(TILE_STAMPS)/synth.sha $(TILE_CONFIG) $(wildcard $(ROOT)/flow/dbp_tile/*.tcl) $(ROOT)/flow/common/scan_swap.tcl $(SPARE_FILES),PNR_DONT_USE))
 $(eval $(call content_hash,$(TILE_STAMPS)/place.sha,$(TILE_STAMPS)/floorplan.sha $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/placed_timing.tcl,))
 $(eval $(call content_hash,$(TILE_STAMPS)/cts.sha,$(TILE_STAMPS)/place.sha $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
 $(eval $(call content_hash,$(TILE_STAMPS)/route.sha,$(TILE_STAMPS)/cts.sha,))

@@ -4,12 +4,12 @@ set name $::env(DESIGN_NAME)
 
 if {$view eq "lef"} {
     # outline, pins and obstructions
-    # The M6 bands are routing blockages only for the block's own router; the top routes through them, so they are
-    # taken off before the abstract is written.
+    # The M6 bands and the V4 strips at the edges are routing blockages only for the block's own router; the top
+    # routes through them, so they are taken off before the abstract is written.
     read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
     set block [ord::get_db_block]
     foreach obstruction [$block getObstructions] {
-        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+        if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 V4}} {
             odb::dbObstruction_destroy $obstruction
         }
     }

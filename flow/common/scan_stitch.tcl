@@ -40,10 +40,10 @@ proc serpentine {flops band upwards} {
     lmap item $order { lindex $item 2 }
 }
 
-# scan flops from west to east
+# scan flops from west to east, spares aside
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend flops [list [lindex [centre $inst] 0] $inst]
     }
 }

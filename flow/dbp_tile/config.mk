@@ -27,10 +27,18 @@ export SOUTH_PIN_CORNER = 4.0
 export SOUTH_PIN_LENGTH = 0.24
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export M6_BANDS = 9
+export EDGE_CUT_KEEPOUT = 0.15
 export SCAN_ENABLE_PORT = scan_en
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# spare cells on a grid over the core, placed after the power grid
+# Fields of about 20 um put every register within about 15 um of a cluster.
+export SPARE_PLACES_TCL = $(TILE_FLOW)/spare_places.tcl
+export SPARE_GRID = 20
+export SPARE_PORT_REACH = 12
+include $(FLOW_COMMON)/spares.mk
 
 # placement
 export PLACE_DENSITY = 0.70
@@ -44,6 +52,10 @@ export CTS_MAX_SKEW = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/repair_timing.tcl
 export HOLD_SLACK_MARGIN = 8
+
+# The routed port paths of the neighbour links came out 4 to 10 ps under the placed estimate once the spares took
+# their sites, more than the routed ECO could win back. The repairs before routing keep 8 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 8
 export HOLD_CELLS = */HB*
 
 # ECO on the routed tile

@@ -17,4 +17,14 @@ for {set band 0} {$band < $bands} {incr band} {
     puts [format "M6 band from %.3f to %.3f um" [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
 }
 
+# no V4 cuts at the west and east edges
+# The top routes M5 along the tile's west and east edges, over the neighbour pins. A cut of the tile's own 42 nm
+# inside the edge left an M5 spacing fault there that the top's router could not mend. V4 blockages along both
+# edges keep the tile's cuts EDGE_CUT_KEEPOUT um inside. Like the bands, they are taken off before the abstract is
+# written, which lists the real cuts near the outline.
+set v4 [[[ord::get_db] getTech] findLayer V4]
+set keepout [ord::microns_to_dbu $::env(EDGE_CUT_KEEPOUT)]
+odb::dbObstruction_create $block $v4 [$die xMin] [$die yMin] [expr {[$die xMin] + $keepout}] [$die yMax]
+odb::dbObstruction_create $block $v4 [expr {[$die xMax] - $keepout}] [$die yMin] [$die xMax] [$die yMax]
+
 source $::env(FLOW_COMMON)/scan_swap.tcl

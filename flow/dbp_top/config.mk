@@ -66,6 +66,10 @@ export FEEDER_STRIP = 4.32
 export BROADCAST_REACH = 20
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/open_bands.tcl
+
+# spare cells beside the top's own logic, placed after the grid
+export SPARE_PLACES_TCL = $(TOP_FLOW)/spare_places.tcl
+include $(FLOW_COMMON)/spares.mk
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -21,3 +21,6 @@ foreach obstruction [$block getObstructions] {
 if {$removed != [llength $tiles]} {
     error "pdn: $removed M6 covers taken off, for [llength $tiles] tiles"
 }
+
+# spare cells, once the grid is finished
+source $::env(FLOW_COMMON)/spare_cells.tcl

@@ -118,7 +118,7 @@ proc thread {net flops} {
 set core_flops {}
 set cfg_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_port [$inst findITerm CLK]]
     if {$clock eq "clk"} {
         lappend core_flops $inst
