@@ -18,7 +18,7 @@ ci:
 
 ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
     equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \
-    check-cells
+    check-cells check-spares
 
 include $(ROOT)/tools/tools.mk
 
@@ -304,8 +304,8 @@ handoff-sdc-check:
 # sign-off of every level from a clean checkout
 # Each level is built to GDS, then judged by the sign-off command, the tile first since the top's levels check
 # reads its verdict, and by the project's own checks. Every step runs, and the target fails if any failed.
-SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-cells flat-timing handoff-check handoff-sdc-check scan-shift \
-    four-state
+SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-cells check-spares flat-timing handoff-check handoff-sdc-check \
+    scan-shift four-state check-base
 signoff:
 	$(MAKE) --no-print-directory tile top handoff
 	$(MAKE) --no-print-directory -k signoff-steps
@@ -398,3 +398,38 @@ flat-timing: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 .PHONY: check-cells
 check-cells: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
 	$(ROOT)/scripts/check_cells $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+
+# spare cells of the routed levels
+# Both levels are checked against their insertion's placement record, and the second runs when the first fails.
+.PHONY: check-spares
+check-spares: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	@status=0; \
+	$(ROOT)/scripts/check_spares $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/spare_cells.txt \
+	    $(ROOT)/flow/common/spares.mk $(ASAP7_CELL_LEFS) || status=1; \
+	$(ROOT)/scripts/check_spares $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/spare_cells.txt \
+	    $(ROOT)/flow/common/spares.mk $(ASAP7_CELL_LEFS) $(TILE_ABSTRACT)/dbp_tile.lef || status=1; \
+	exit $$status
+
+# base of metal-only changes
+# The routed DEFs of release 1.2 are the base of every later metal-only change. runs/base.sha256 holds their SHA-256
+# digests, written by base-digests, and check-base compares the layouts just built with it. The GDS carries write
+# time stamps, so compare-gds compares each level's GDS with the one under GDS_REFERENCE, a build folder of the same
+# layout, by an XOR of the layouts.
+BASE_DIGESTS = $(ROOT)/runs/base.sha256
+.PHONY: base-digests check-base compare-gds
+base-digests: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	cd $(BUILD) && sha256sum dbp_tile/results/6_final.def dbp_top/results/6_final.def > $(BASE_DIGESTS)
+	cat $(BASE_DIGESTS)
+
+check-base: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	cd $(BUILD) && sha256sum --check --strict $(BASE_DIGESTS)
+
+compare-gds: $(TILE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
+	@test -d "$(GDS_REFERENCE)" || { echo "FAIL compare-gds needs GDS_REFERENCE, a build folder to compare with"; exit 2; }
+	@status=0; \
+	for level in dbp_tile dbp_top; do \
+	    echo "$$level"; \
+	    $(PYTHON_EXE) $(ROOT)/scripts/gds_xor $(GDS_REFERENCE)/$$level/results/6_final.gds \
+	        $(BUILD)/$$level/results/6_final.gds || status=1; \
+	done; \
+	exit $$status

@@ -6,6 +6,8 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.=#]")
 SKIPPED = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 DIRECTIONS = ("input", "output", "inout")
+SCAN_FLOPS = ("SDFH", "SDFL")
+TIE_OUTPUTS = (("TIELO", "L"), ("TIEHI", "H"))
 
 
 class NetlistError(Exception):
@@ -199,7 +201,7 @@ def trace_module(module, modules, traced):
             for index, pin, position in loads.get(net, []):
                 master = module.instances[index][0]
                 pins = module.instances[index][2]
-                if master.startswith(("SDFH", "SDFL")) and pin == "SI":
+                if master.startswith(SCAN_FLOPS) and pin == "SI":
                     found.append(("flop", index, parity))
                 elif master.startswith(("BUF", "HB")) and pin == "A" and pins.get("Y"):
                     frontier.append((nets.find(pins["Y"][0]), parity))
@@ -213,7 +215,36 @@ def trace_module(module, modules, traced):
     chains = {}
     problems = []
     visited = {}
-    flops = [index for index, (master, _, _) in enumerate(module.instances) if master.startswith(("SDFH", "SDFL"))]
+    flops = []
+    spares = []
+    for index, (master, name, _) in enumerate(module.instances):
+        if master.startswith(SCAN_FLOPS):
+            (spares if name.lstrip("\\").startswith("spare_") else flops).append(index)
+
+    # spare flops, tied and open
+    ports = {nets.find(bit) for direction in DIRECTIONS for bit in module.port_bits(direction)}
+    for index in spares:
+        _, name, pins = module.instances[index]
+        for pin in ("CLK", "SE", "D", "SI"):
+            bits = pins.get(pin, [])
+            if len(bits) != 1 or bits[0] == "'constant":
+                state = "on a constant" if bits else "open"
+                problems.append(f"spare flop {name}: {pin} is {state}, not on a tie cell")
+                continue
+            net = nets.find(bits[0])
+            ties = sum(module.instances[load][0].startswith(tie) and load_pin == output
+                       for load, load_pin, _ in loads.get(net, []) for tie, output in TIE_OUTPUTS)
+            if net in ports:
+                problems.append(f"spare flop {name}: {pin} is on {bits[0]}, a port of {module.name}")
+            elif ties != 1:
+                problems.append(f"spare flop {name}: {pin} is on {bits[0]}, which {ties or 'no'} tie cells drive")
+        if pins.get("QN"):
+            net = nets.find(pins["QN"][0])
+            others = [load for load in loads.get(net, []) if load[:2] != (index, "QN")]
+            if others or net in ports:
+                problems.append(f"spare flop {name}: QN is connected to {pins['QN'][0]}")
+    spare_set = set(spares)
+
     inputs = [bit for bit in module.port_bits("input") if re.fullmatch(r"scan_in\[\d+\]", bit)]
     for start in sorted(inputs, key=lambda bit: int(bit[8:-1])):
         chain = int(start[8:-1])
@@ -239,6 +270,8 @@ def trace_module(module, modules, traced):
                 break
             if kind == "flop":
                 master, name, pins = module.instances[target]
+                if target in spare_set:
+                    problems.append(f"chain {chain}: passes spare flop {name}")
                 if target in visited:
                     problems.append(f"chain {chain}: {name} is on chain {visited[target]} too")
                     break
@@ -268,7 +301,7 @@ def trace_module(module, modules, traced):
     missed = [module.instances[index][1] for index in flops if index not in visited]
     if missed:
         problems.append(f"{len(missed)} of {len(flops)} scan flops of {module.name} are on no chain, first {missed[0]}")
-    return chains, problems, len(flops)
+    return chains, problems, len(flops), len(spares)
 
 
 def main():
@@ -300,10 +333,10 @@ def main():
         module = modules[name]
         if "scan_in" not in module.ports:
             continue
-        chains, module_problems, flop_count = trace_module(module, modules, traced)
+        chains, module_problems, flop_count, spare_count = trace_module(module, modules, traced)
         traced[name] = {index: chain for index, chain in chains.items() if chain is not None}
         problems.extend(f"{name}: {problem}" for problem in module_problems)
-        print(f"{name}: {flop_count} scan flops, {len(chains)} chains")
+        print(f"{name}: {flop_count} scan flops, {len(chains)} chains, {spare_count} spare flops apart")
         for index in sorted(chains):
             chain = chains[index]
             if chain is None:

@@ -7,6 +7,7 @@ set targets [dict create \
     kept_share 0.333 \
     macro_orientations {} \
     scan_flops SDFH* \
+    spares spare_* \
     scan_enable scan_en \
     link_reach 0.5 \
 ]

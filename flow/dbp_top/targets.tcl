@@ -10,6 +10,7 @@ set targets [dict create \
     channel 12.0 \
     spine_macros {fakeregfile_128x64 fakeram7_128x64} \
     scan_flops SDFH* \
+    spares spare_* \
     scan_enable scan_en \
     scan_chains 17 \
     scan_plain {*_sync.first_q* *_sync.second_q* u_core_reset.* u_cfg_reset.*} \
