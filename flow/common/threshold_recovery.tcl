@@ -30,6 +30,39 @@ proc slower_master {ref} {
     return ""
 }
 
+# cells behind the enable and broadcast pins keep their threshold
+# The top times these paths through the tile's view, so slack that the tile keeps on them is the top's margin as
+# well, and a slower cell there shortens the top's share of the path.
+set ::kept_cells {}
+if {[info exists ::env(RECOVERY_KEEP_PORTS)]} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $::env(RECOVERY_KEEP_PORTS) {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [string match ICG* [$master getName]]} continue
+            if {[dict exists $::kept_cells [$inst getName]]} continue
+            dict set ::kept_cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    puts "recovery: [dict size $::kept_cells] cells behind $::env(RECOVERY_KEEP_PORTS) keep their threshold"
+}
+
 # the clock network keeps its cells, so the tree's balance stays as built
 proc candidates {} {
     set found {}
@@ -37,6 +70,7 @@ proc candidates {} {
         set name [get_full_name $inst]
         set ref [get_property $inst ref_name]
         if {[string match clkbuf* $name] || [string match ICG* $ref] || [slower_master $ref] eq ""} continue
+        if {[dict exists $::kept_cells [[sta::sta_to_db_inst $inst] getName]]} continue
         set slack ""
         foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
             set value [get_property $pin slack_max]

@@ -72,5 +72,6 @@ export RECOVERY_SETUP_MARGIN = 6
 export RECOVERY_HOLD_MARGIN = 6
 export RECOVERY_SLACK_CUSHION = 4
 export RECOVERY_BATCH = 300
+export RECOVERY_KEEP_PORTS = enable profile*
 
 include $(TILE_FLOW)/../../tools/pnr.mk
