@@ -63,6 +63,24 @@ if {[info exists ::env(RECOVERY_KEEP_PORTS)]} {
     puts "recovery: [dict size $::kept_cells] cells behind $::env(RECOVERY_KEEP_PORTS) keep their threshold"
 }
 
+# the worst setup slack of the paths through a cell, or "" for a cell on no timed path
+proc cell_slack {inst} {
+    set slack ""
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+        set value [get_property $pin slack_max]
+        if {$value ne "" && ($slack eq "" || $value < $slack)} {
+            set slack $value
+        }
+    }
+    if {[string match SDF* [get_property $inst ref_name]]} {
+        set value [get_property [get_pins [get_full_name $inst]/D] slack_max]
+        if {$value ne "" && ($slack eq "" || $value < $slack)} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
 # the clock network keeps its cells, so the tree's balance stays as built
 proc candidates {} {
     set found {}
@@ -71,19 +89,7 @@ proc candidates {} {
         set ref [get_property $inst ref_name]
         if {[string match clkbuf* $name] || [string match ICG* $ref] || [slower_master $ref] eq ""} continue
         if {[dict exists $::kept_cells [[sta::sta_to_db_inst $inst] getName]]} continue
-        set slack ""
-        foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
-            set value [get_property $pin slack_max]
-            if {$value ne "" && ($slack eq "" || $value < $slack)} {
-                set slack $value
-            }
-        }
-        if {[string match SDF* $ref]} {
-            set value [get_property [get_pins $name/D] slack_max]
-            if {$value ne "" && $value < $slack} {
-                set slack $value
-            }
-        }
+        set slack [cell_slack $inst]
         if {$slack eq "" || $slack < $::setup_floor + $::env(RECOVERY_SLACK_CUSHION)} continue
         lappend found [list $name $slack]
     }
@@ -108,14 +114,27 @@ proc take_back {undo} {
     }
 }
 
-proc timing_holds {} {
-    expr {[sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor}
+# A batch holds when the worst slacks stay at their floors and every path through a moved cell keeps the setup
+# margin. Without the second test, cells that had slack to spare were moved until their paths came down to the
+# worst slack of the tile, which the port paths set below the margin, and those paths lost 5 ps more inside the
+# tile in the block's flat timing.
+proc timing_holds {names} {
+    if {[sta::worst_slack -max] < $::setup_floor || [sta::worst_slack -min] < $::hold_floor} {
+        return 0
+    }
+    foreach name $names {
+        set slack [cell_slack [get_cells $name]]
+        if {$slack ne "" && $slack < $::env(RECOVERY_SETUP_MARGIN)} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # a batch that fails is split until single cells are left
 proc try_batch {names} {
     set undo [swap $names]
-    if {[timing_holds]} {
+    if {[timing_holds $names]} {
         return [llength $names]
     }
     take_back $undo

@@ -87,12 +87,14 @@ export SLEW_MARGIN = 20
 # clock tree
 # One tree from the clk port. The tiles' clock pins are sinks with the insertion of their view, and the memories'
 # clock gates hang on the register tree in place of leaf buffers. The skew limit leaves room in the top's share of
-# 50 ps.
+# 50 ps: with the spares in place a limit of 40 ps left the top's registers 56 ps apart in the flow's timing and
+# 51.8 ps in flat timing, and 30 ps leaves them 29.4 ps apart.
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export MEMORY_CLOCK_PINS = fakeregfile_128x64/wclk fakeregfile_128x64/rclk fakeram7_128x64/clk
 export MEMORY_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export MEMORY_CLOCK_DRIVER = BUFx6f_ASAP7_75t_R
-export CTS_MAX_SKEW = 40
+export MEMORY_GATES_PER_NET = 2
+export CTS_MAX_SKEW = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/memory_clocks.tcl
 export TILE_CLOCK_LEAD = 12

@@ -46,7 +46,10 @@ set gate_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE)]
 if {$gate_master eq "NULL"} {
     error "cts: no cell $::env(MEMORY_CLOCK_GATE)"
 }
+# A net takes at most MEMORY_GATES_PER_NET gates, the nearest first. Five gates on one net slowed its driver and
+# the leaf buffer beside them by 50 ps and more, and clocked the registers of that leaf up to 46 ps after the mean.
 set gated_nets [dict create]
+set gates_on [dict create]
 dict for {gate_name entry} $::memory_clock_gates {
     lassign $entry memory_name pin clock_pin port
     set gate [$block findInst $gate_name]
@@ -60,6 +63,7 @@ dict for {gate_name entry} $::memory_clock_gates {
     foreach leaf $leaves {
         lassign $leaf net root x y
         if {$root ne $port} continue
+        if {[dict exists $gates_on [$net getName]] && [dict get $gates_on [$net getName]] >= $::env(MEMORY_GATES_PER_NET)} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -73,6 +77,7 @@ dict for {gate_name entry} $::memory_clock_gates {
     $gate setPlacementStatus PLACED
     [$gate findITerm $clock_pin] connect $best
     dict set gated_nets [$best getName] $best
+    dict incr gates_on [$best getName]
     puts [format "cts: %s/%s gated by %s from %s, %.1f um from the leaf" $memory_name $pin $gate_name [$best getName] \
         [ord::dbu_to_microns $best_distance]]
 }
