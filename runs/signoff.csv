@@ -1,30 +1,30 @@
 name,figure,value
 dbp_tile,bench_latency_cycles,23
 dbp_tile,bench_throughput_msps,21601
-dbp_tile,cell_area_um2,4915.2
+dbp_tile,cell_area_um2,4977.55
 dbp_tile,core_area_um2,6869.72
 dbp_tile,die_area_um2,7236.08
 dbp_tile,excepted_endpoints,0
 dbp_tile,exceptions,2
-dbp_tile,hold_slack_ns,0.002472
+dbp_tile,hold_slack_ns,0.002511
 dbp_tile,period_ns,0.7407
-dbp_tile,power_mw,22.9736
-dbp_tile,setup_slack_ns,0.004843
+dbp_tile,power_mw,23.0396
+dbp_tile,setup_slack_ns,0.005144
 dbp_tile,synth_cells,28579
 dbp_tile,timed_endpoints,21720
-dbp_tile,wire_length_um,145385
+dbp_tile,wire_length_um,146996
 dbp_top,bench_latency_cycles,23
 dbp_top,bench_throughput_msps,21601
-dbp_top,cell_area_um2,1920.04
+dbp_top,cell_area_um2,2105.64
 dbp_top,core_area_um2,89095.4
 dbp_top,die_area_um2,90108.1
 dbp_top,excepted_endpoints,644
 dbp_top,exceptions,22
-dbp_top,hold_slack_ns,0.013216
+dbp_top,hold_slack_ns,0.007372
 dbp_top,max_delays_ns,0.7407
 dbp_top,period_ns,0.7407
 dbp_top,power_mw,265.205
-dbp_top,setup_slack_ns,0.055254
+dbp_top,setup_slack_ns,0.075364
 dbp_top,synth_cells,5619
 dbp_top,timed_endpoints,16930
 dbp_top,wire_length_um,442726
