@@ -50,10 +50,15 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
 # searches crossings in every mode with its case analysis, and in shift a scanned stage would take the chain's data
 # in place of the stage before it, or feed the chain beside the stage after it, which breaks the synchronizer.
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+
+# pins
+# Every signal pin stands where release 1.1's pin placer put it, at the edges and in the order that the data flow
+# gives (samples in on the west at the spine, each result mirrored on the east, the rest at the south centre), so
+# that integration keeps its pins from one release to the next. pin_places.tcl places them, fixed, and the pin
+# placer is skipped. scripts/pin_table wrote it from that layout.
+export FOOTPRINT_TCL = $(TOP_FLOW)/pin_places.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_PLAIN_REGISTERS = *_sync.first_q* *_sync.second_q* u_core_reset.* u_cfg_reset.*
-export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
-export SOUTH_PIN_REACH = 24
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.08
@@ -74,8 +79,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export IO_PLACER_H = M4 M6
-export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
