@@ -15,16 +15,16 @@ dbp_tile,timed_endpoints,21720
 dbp_tile,wire_length_um,146996
 dbp_top,bench_latency_cycles,23
 dbp_top,bench_throughput_msps,21601
-dbp_top,cell_area_um2,2096.06
+dbp_top,cell_area_um2,2094.62
 dbp_top,core_area_um2,89095.4
 dbp_top,die_area_um2,90108.1
 dbp_top,excepted_endpoints,644
 dbp_top,exceptions,22
-dbp_top,hold_slack_ns,0.015674
+dbp_top,hold_slack_ns,0.014589
 dbp_top,max_delays_ns,0.7407
 dbp_top,period_ns,0.7407
 dbp_top,power_mw,265.205
-dbp_top,setup_slack_ns,0.043298
+dbp_top,setup_slack_ns,0.032329
 dbp_top,synth_cells,5619
 dbp_top,timed_endpoints,16930
-dbp_top,wire_length_um,452822
+dbp_top,wire_length_um,456596

@@ -54,9 +54,10 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 # pins
 # Every signal pin stands where release 1.1's pin placer put it, at the edges and in the order that the data flow
 # gives (samples in on the west at the spine, each result mirrored on the east, the rest at the south centre), so
-# that integration keeps its pins from one release to the next. pin_places.tcl places them, fixed, and the pin
-# placer is skipped. scripts/pin_table wrote it from that layout.
-export FOOTPRINT_TCL = $(TOP_FLOW)/pin_places.tcl
+# that integration keeps its pins from one release to the next. pins.tcl gives each the shape that
+# pin_shapes.tcl lists, fixed, and the pin placer is skipped. scripts/pin_table wrote the list from that layout.
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export PIN_SHAPES = $(TOP_FLOW)/pin_shapes.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_PLAIN_REGISTERS = *_sync.first_q* *_sync.second_q* u_core_reset.* u_cfg_reset.*
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl

@@ -14,7 +14,7 @@ TILE_ABSTRACT = $(TILE_DIR)/abstract
 TILE_GDS = $(TILE_RESULTS)/6_final.gds
 TOP_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) FLOW_SDC=$(TOP_SDC) TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_GDS) \
     RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_DIR)/logs REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
-TOP_FLOORPLAN_FILES = $(TOP_CONFIG) $(addprefix $(ROOT)/flow/dbp_top/,floorplan.tcl pin_places.tcl macros.tcl guides.tcl pdn.tcl open_bands.tcl spare_places.tcl) \
+TOP_FLOORPLAN_FILES = $(TOP_CONFIG) $(addprefix $(ROOT)/flow/dbp_top/,floorplan.tcl pins.tcl pin_shapes.tcl macros.tcl guides.tcl pdn.tcl open_bands.tcl spare_places.tcl) \
     $(SPARE_FILES)
 
 # $(call top_run,SCRIPT,STAGE) runs one of the top's scripts on a stage of its flow
