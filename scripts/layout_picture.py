@@ -45,8 +45,8 @@ def components(def_file):
             elif inside:
                 match = placed.match(line)
                 if match:
-                    yield die, match.group(2), float(match.group(3)) / units, float(match.group(4)) / units, \
-                        match.group(5)
+                    yield die, match.group(1), match.group(2), float(match.group(3)) / units, \
+                        float(match.group(4)) / units, match.group(5)
 
 
 def main():
@@ -58,17 +58,19 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "block", "memory", "register", "cell"])}
+    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(["die", "block", "memory", "register", "cell", "spare"])}
 
     die = None
     drawn = 0
-    for die, master, x, y, orientation in components(def_file):
+    for die, name, master, x, y, orientation in components(def_file):
         if master not in sizes:
             sys.exit(f"no LEF size for {master}")
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if master.startswith("dbp_"):
+        if name.startswith("spare_"):
+            kind = "spare"
+        elif master.startswith("dbp_"):
             kind = "block"
         elif master.startswith("fake"):
             kind = "memory"
@@ -92,7 +94,7 @@ def main():
         view.max_hier()
 
     # colour by kind, filled except the die outline
-    colours = {0: 0x404040, 1: 0x4060c0, 2: 0xc04040, 3: 0x208040, 4: 0xd0a020}
+    colours = {0: 0x404040, 1: 0x4060c0, 2: 0xc04040, 3: 0x208040, 4: 0xd0a020, 5: 0xe020c0}
     entry = view.begin_layers()
     while not entry.at_end():
         properties = entry.current().dup()
