@@ -12,14 +12,13 @@ the block holds eight instances of the hardened tile ``dbp_tile`` and ten SRAM
 macros of the ASAP7 kit. The function is specified in the plan, and what is
 seen at the ports and registers in the interface specification.
 
-Each figure names the run record that made it. Release 1.1 gave the block
-clock gates for power and was laid out again (`Release 1.1
-<../runs/15-release-1-1.rst>`__). Its figures for power and IR drop are given
-below, and its timing, skew and path list figures are in the README and in
-that record. The other layout figures here are those of release 1.0's
-layouts, of commit 8d4d824 (`Sign-off of both levels, flat timing
-<../runs/09-signoff.rst>`__), and are not taken again. Pins, outlines,
-constraints and budgets are the same in both releases. Figures that rest on
+Each figure names the run record that made it. Release 1.2 lays out both
+levels again with clusters of spare cells, on the RTL, testbench,
+constraints, outlines and pin spans of release 1.1 (`Spare cells
+<../runs/16-spares.rst>`__), and its routed layouts are the base of every
+later metal-only change. The layout figures here are those of release 1.2
+(`Release 1.2 <../runs/17-release-1-2.rst>`__). Outlines, pin spans,
+constraints and budgets are the same in all releases. Figures that rest on
 the SRAMs' typical-only views are estimates and are marked so.
 
 Hand-off views
@@ -126,9 +125,11 @@ command is not installed they need the resolved SDC, which carries the same
 constraints with that register named, one file for each corner since the
 register differs between corners. A file is valid only at its corner and with
 the routed netlist and SPEF it was made from, and its register names are
-relative to the level. On the routed netlists it gives the same worst setup
-and hold slack as the project's SDC, to 0.0001 ps (`Resolved constraints for
-hand-off <../runs/10-handoff-sdc.rst>`__).
+relative to the level. On the routed netlists of release 1.2 it gives the same
+worst setup and hold slack as the project's SDC, to 0.0001 ps, at both
+levels, in both modes and at both corners (`Release 1.2
+<../runs/17-release-1-2.rst>`__). The method is that of `Resolved constraints
+for hand-off <../runs/10-handoff-sdc.rst>`__.
 
 In ``shift`` mode ``scan_en`` is held at 1, and OpenSTA then passes no rising
 clock edge through the kit's clock gates. A timer of that family sees no
@@ -148,13 +149,27 @@ From a clean checkout, ``make signoff`` builds both levels to GDS, runs ``make
 handoff``, and then runs the ``signoff`` command on the tile and on the top and
 the project's own checks, among them ``make handoff-check``, which holds the
 tile's LEF, GDS labels and Liberty views to its netlist and times the top on
-those views against flat timing, and ``make handoff-sdc-check``, which times
-the resolved SDC against the project's. It needs the tools listed in Tools of
-the flow, the ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the
-``signoff`` command. On a clean clone of release 1.0 it ran for 70.9 minutes
-with 8 threads, and ``make handoff`` after it for 1.9 minutes, and it rebuilt
-the signed-off layouts byte for byte (`Release 1.0
-<../runs/13-release.rst>`__).
+those views against flat timing, ``make handoff-sdc-check``, which times the
+resolved SDC against the project's, ``make check-spares`` and ``make
+check-base`` (see Spare cells). It needs the tools listed in Tools of the
+flow, the ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME`` and the
+``signoff`` command. The clean-clone run of release 1.2 is recorded in
+`Release 1.2 <../runs/17-release-1-2.rst>`__.
+
+On the layouts of release 1.2 the view checks of the tile passed, with 737
+pins compared in the LEF and in each Liberty view and 739 GDS labels, and 0
+problems. Timed on the tile's Liberty views, the top agreed with flat timing
+within the 5 ps tolerance in every group at both corners, with 0 mismatches,
+so ``make handoff-check`` passed (`Release 1.2
+<../runs/17-release-1-2.rst>`__). The worst slack of a group differed by at
+most 2.0 ps, in the setup from the tiles to the top at SS, +62.1 ps on the
+slow view against +64.1 ps flat. Single pins differ more. For setup at SS the
+slow view is up to 5.3 ps optimistic on the ``scan_out`` pins
+(``g_tile[1].u_tile/scan_out[0]``) and up to 6.9 ps on the links between
+tiles (``g_tile[7].u_tile/west_sample_out[59]`` to
+``g_tile[0].u_tile/west_sample_in[59]``), and pessimistic on every
+``results_out`` pin. For hold at FF the fast view is up to 11.4 ps optimistic
+on the ``scan_out`` pins (``g_tile[4].u_tile/scan_out[0]``).
 
 Outline and pins
 ================
@@ -173,19 +188,20 @@ Outline and pins
      - 90,108.1 um2
      - M2 to M7
      - M1, M2, M5 to M9
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - ``dbp_tile``
      - 74.034 x 97.740 um
      - 7,236.1 um2
      - M2 to M6
      - M1, M2, M5, M6
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
 
-The block keeps no layer free for the chip's wiring. M1 to M7 carry its
-signals and M8 and M9 its supply grid over the whole core. The tiles stand in
-two rows of four on either side of the spine, the upper row R0 and the lower
-row MX, as the plan's Floorplan section describes. In the signed-off layout
-their lower-left corners are these.
+The outlines and layers are the same in all releases. The block keeps no
+layer free for the chip's wiring. M1 to M7 carry its signals and M8 and M9 its
+supply grid over the whole core. The tiles stand in two rows of four on either
+side of the spine, the upper row R0 and the lower row MX, as the plan's
+Floorplan section describes. Their lower-left corners are these, the same in
+all releases.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +226,11 @@ Top pins
 --------
 
 Every signal pin is a short stub on the die edge. The pin placer put each
-group within the span below, so a rebuilt top can move a pin along its span,
-and the pin shapes of the GDS are the reference. The places are those of the
-layout signed off in `Sign-off of both levels, flat timing
-<../runs/09-signoff.rst>`__.
+group within the span below. Release 1.0 and release 1.1 each placed the pins
+anew within their spans, so single pins moved between them. From release 1.2
+on, every signal pin has the shape that release 1.1 gave it, fixed
+(flow/dbp_top/pins.tcl with pin_shapes.tcl), and a rebuild no longer moves a
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +260,8 @@ layout signed off in `Sign-off of both levels, flat timing
      - M9
      - see Power
 
-``in_valid`` and ``out_valid`` stand on M4 at y 104.268 um. The single pins of
-the south edge are these.
+``in_valid`` and ``out_valid`` stand on M6 at y 111.632 um, and the single
+pins of the south edge are these, in releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -253,29 +270,29 @@ the south edge are these.
      - Layer
      - x
    * - ``clk``
-     - M7
-     - 162.704 um
+     - M5
+     - 163.404 um
    * - ``cfg_clk``
      - M5
-     - 170.508 um
-   * - ``cfg_rst_n``
-     - M5
-     - 174.540 um
-   * - ``scan_en``
-     - M5
-     - 182.124 um
+     - 167.724 um
    * - ``rst_n``
      - M7
-     - 194.320 um
+     - 172.944 um
+   * - ``cfg_rst_n``
+     - M5
+     - 173.004 um
+   * - ``scan_en``
+     - M7
+     - 181.264 um
 
 Tile pins
 ---------
 
-The tile's pins are in its LEF. The link pins on the west and east edges are
-M4 stubs that reach 0.24 um into the tile, one every 0.096 um (every second M4
-track), gathered at the spine end of each edge. All other signal pins are M5
-stubs of the same length on the south edge, which faces the spine in both
-rows.
+The tile's pins are in its LEF, and they are the same in all releases. The
+link pins on the west and east edges are M4 stubs that reach 0.24 um into the
+tile, one every 0.096 um (every second M4 track), gathered at the spine end of
+each edge. All other signal pins are M5 stubs of the same length on the south
+edge, which faces the spine in both rows.
 
 .. list-table::
    :header-rows: 1
@@ -320,11 +337,12 @@ orientation, R0 or MX, so that every ``out_*`` bit of an engine touches the
 gap between engines puts its wire and any buffer on it into the link, and
 those count against the budgets below.
 
-The budgets are those of the plan's Budgets section. Every port delay counts
-from the mean clock arrival at the block's registers, with a minimum delay of
-0. The constraints drive every input with a
-``BUFx2_ASAP7_75t_L`` and put 3 fF of outside load on the sample and result
-ports in ``func`` and 5 fF on every other port.
+The budgets are those of the plan's Budgets section, and they and the
+constraints are the same in all releases. Every port delay counts from the
+mean clock arrival at the block's registers, with a minimum delay of 0. The
+constraints drive every input with a ``BUFx2_ASAP7_75t_L`` and put 3 fF of
+outside load on the sample and result ports in ``func`` and 5 fF on every
+other port.
 
 .. list-table::
    :header-rows: 1
@@ -381,36 +399,38 @@ The neighbours must meet the following:
 Between two Whelk-DBP engines the budgets alone do not close the link, since
 the 410.7 ps left inside for ``out_*`` and the 440.7 ps left inside for
 ``in_*`` add to more than one period. The link closes on the measured
-margins. In the top's sign-off the worst input path met its budget by
-+91.0 ps at SS (``in_data[164]`` to its input register), and every output
-path met its budget by at least +131.7 ps at SS (`Sign-off of both levels,
-flat timing <../runs/09-signoff.rst>`__, the top's sign-off report). An
-engine's ``out_*`` bits are therefore valid about 257.0 ps (740.7 - 22 - 330 -
-131.7) after its mean arrival, and the next engine takes them up to about
-391.0 ps (300 + 91.0) after its own. Two abutting engines on the same mean
-arrival keep about 134 ps of setup at SS, and the offset between their mean
-arrivals must stay inside it. At FF the worst output hold slack of the same
-report was +45.6 ps.
+margins. In the top's sign-off the worst setup path at SS is an input path,
+and it met its budget by +32.3 ps (``in_data[371]`` to its input register).
+Every output path met its budget by at least +142.8 ps at SS, and the worst
+output hold slack was +44.9 ps at FF, at ``out_data[286]`` (`Release 1.2
+<../runs/17-release-1-2.rst>`__). An engine's ``out_*`` bits are therefore
+valid no later than 245.9 ps (740.7 - 22 - 330 - 142.8) after its mean
+arrival, and the next engine takes them up to about 332.3 ps (300 + 32.3)
+after its own. Two abutting engines on the same mean arrival keep at least
+86 ps of setup at SS, and the offset between their mean arrivals must stay
+inside it.
 
 With an empty buffer, a vector takes 23 cycles from port to port against the
 specification's 26, and the block delivers 21,601 MS/s per polarization
-against 21,250 (the bench's ``workload`` run under `Sign-off of both levels,
-flat timing <../runs/09-signoff.rst>`__).
+against 21,250 (the bench's ``workload`` run, `Release 1.2
+<../runs/17-release-1-2.rst>`__).
 
 Clocks
 ======
 
-``clk`` enters on the south edge on M7 and ``cfg_clk`` on M5, at the places
-given under Top pins. The two clocks are asynchronous. The block builds one
-tree from its ``clk`` pin and balances it across the hierarchy. Each tile's
-clock pin is a sink with the tile's own insertion, the SRAMs hang on the
-register tree by their own clock gates, and a tile whose registers lead the
-mean arrival of the top's registers by more than 12 ps gets delay buffers in
-front of its clock pin (`ECO on the routed database
+``clk`` and ``cfg_clk`` enter on the south edge, at the places given under
+Top pins. The two clocks are asynchronous. The block builds one tree from its
+``clk`` pin and balances it across the hierarchy. Each tile's clock pin is a
+sink with the tile's own insertion, the SRAMs hang on the register tree by
+their own clock gates, and a tile whose registers lead the mean arrival of the
+top's registers by more than 12 ps gets delay buffers in front of its clock
+pin (`ECO on the routed database
 <../runs/08-route-eco.rst>`__). ``cfg_clk`` has a tree of its own.
 
 The mean arrival is taken midway between the early and the late arrival at
-each register's clock pin.
+each register's clock pin. The resolved constraints of the hand-off name the
+mean arrival at each level's registers, found as sign-off finds it. They and
+flat timing cover SS and FF only.
 
 .. list-table::
    :header-rows: 1
@@ -422,44 +442,44 @@ each register's clock pin.
      - FF
      - Run
    * - ``clk``, mean arrival at the top's registers from the ``clk`` pin
-       (top's sign-off)
-     - 424.3 ps
-     - 306.4 ps
-     - 238.7 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+       (resolved constraints)
+     - 436.0 ps
+     - not taken
+     - 246.0 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - ``clk``, mean arrival at the tile's registers from the tile's ``clk``
-       pin (tile's sign-off)
-     - 208.0 ps
-     - 148.2 ps
-     - 114.4 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
-   * - ``clk``, mean arrival at all 43,839 flops of the block, with the
+       pin (resolved constraints)
+     - 215.1 ps
+     - not taken
+     - 116.9 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
+   * - ``clk``, mean arrival at all 43,847 flops of the block, with the
        earliest and latest (flat)
-     - 427.2 ps (404.9 to 449.3)
+     - 433.6 ps (414.9 to 450.2)
      - not timed
-     - 243.7 ps (226.0 to 251.8)
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
-   * - ``cfg_clk``, mean arrival at its registers (top's sign-off)
-     - 75.3 ps
-     - 52.9 ps
-     - 40.0 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - 249.8 ps (235.1 to 260.2)
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
+   * - ``cfg_clk``, mean arrival at its registers (resolved constraints)
+     - 80.7 ps
+     - not taken
+     - 43.7 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - Skew at flops across the hierarchy, limit 120 ps (flat)
-     - 44.4 ps
+     - 35.4 ps
      - not timed
-     - 25.9 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - 25.1 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - Port registers from the block's mean, limit 30 ps (flat)
-     - 18.9 ps
+     - 15.3 ps
      - not timed
-     - 16.5 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - 13.3 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
 
 The port budgets count from the mean arrival, so the chip's tree takes each
 engine's ``clk`` pin as a sink whose insertion delay is the top's mean
-arrival, 424.3 ps at SS and 238.7 ps at FF, and gives every engine of a row
+arrival, 436.0 ps at SS and 246.0 ps at FF, and gives every engine of a row
 the same arrival at its pin. A difference between two abutting engines counts
-against the 134 ps of their link at SS. The stages upstream and downstream
+against the 86 ps of their link at SS. The stages upstream and downstream
 of the row are balanced to the same mean arrival. The constraints reserve
 22 ps of setup and 10 ps of hold uncertainty on ``clk`` in ``func``, and the
 chip's clock must need no more. ``cfg_clk`` needs no balance against
@@ -526,6 +546,12 @@ A core reset alone clears the active profile, and the host selects a profile
 again. The interface specification's Resets section gives the register
 contents after each reset and the outcome of an access in flight across one.
 
+A four-state simulation of the routed netlists, started with every register
+unknown, found ``out_valid`` known from 5.5 ns and ``cfg_ack`` from 30.8 ns
+of the run, and no unknown bit of ``out_data`` from the first of 670
+delivered vectors on
+(`Release 1.2 <../runs/17-release-1-2.rst>`__).
+
 Power
 =====
 
@@ -556,8 +582,7 @@ are joined by M5 straps.
      - x 5.54 um and every 6.0 um to 365.54 um
      - y 0.531 to 242.469 um
 
-The places are those of the layout signed off in `Sign-off of both levels,
-flat timing <../runs/09-signoff.rst>`__. The static IR-drop limit of 3% per
+The straps are the same in all releases. The static IR-drop limit of 3% per
 rail is shared as 1.0% inside a tile, from its M6 pins to its rails, and 2.0%
 in the top, from the bumps to the tile pins and the top's rails, because the
 drops of the two levels add.
@@ -574,22 +599,25 @@ drops of the two levels add.
      - Run
    * - tile
      - 1.0%
-     - 0.127% (0.89 mV)
-     - 0.145% (1.02 mV)
+     - 0.146% (1.02 mV)
+     - 0.145% (1.01 mV)
      - its 26 M6 straps of each net
-     - `Release 1.1 <../runs/15-release-1-1.rst>`__
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - top
      - 2.0%
-     - 0.621% (4.35 mV), estimate
-     - 0.651% (4.56 mV), estimate
+     - 0.689% (4.82 mV), estimate
+     - 0.730% (5.11 mV), estimate
      - its 61 and 62 M9 straps
-     - `Release 1.1 <../runs/15-release-1-1.rst>`__
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
 
-The drops are static, with each tile at its own sign-off power and each
-SRAM counted at 2 mW. The two levels together drop about 0.8% against the 3%.
-The top's figure takes every M9 strap as an ideal supply along its whole
-length. A chip that feeds the straps from fewer points adds the drop along the
-straps, which this figure leaves out.
+The drops are static, from the whole sign-off runs of the release's layouts
+on a clean clone. The top's figures count the current of its own cells and of the
+eight tiles at their sign-off power, and of each SRAM at its Liberty power
+with 2 mW added. The two levels' figures add to 0.835% on ``VDD``
+and 0.875% on ``VSS`` against the 3%. The top's figure takes every
+M9 strap as an ideal supply along its whole length. A chip that feeds the
+straps from fewer points adds the drop along the straps, which this figure
+leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -598,18 +626,21 @@ straps, which this figure leaves out.
      - Power on the bench's workload at TT
      - Run
    * - tile
-     - 22.97 mW
-     - `Release 1.1 <../runs/15-release-1-1.rst>`__
-   * - top, the whole block
-     - 265.2 mW (estimate), of it 248.8 mW in the tiles and SRAMs
-     - `Release 1.1 <../runs/15-release-1-1.rst>`__
+     - 23.04 mW
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
+   * - top, the whole block with the eight tiles and the ten SRAMs
+     - 267.2 mW (estimate)
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
 
-The tiles' profile copies load only when the profile changes, and each SRAM
-clock pin is gated by its port's own access, so the SRAMs draw clock power in
-the cycles that read or write them. Release 1.0 drew 24.8 mW in a tile and
-302.4 mW over the block on the same workload. The block's power follows the
-share of cycles with ``en_q`` high and the buffer's read and write rate: the
-workload holds ``en_q`` high in 76% of its cycles.
+Release 1.1 drew
+22.97 mW in a tile and 265.2 mW (estimate) over the block (`Release 1.1
+<../runs/15-release-1-1.rst>`__), and release 1.0 24.8 mW and 302.4 mW
+(`Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__), on the
+same workload. The tiles' profile copies load only when the profile changes,
+and each SRAM clock pin is gated by its port's own access, so the SRAMs draw
+clock power in the cycles that read or write them. The block's power follows
+the share of cycles with ``en_q`` high and the buffer's read and write rate,
+and the workload holds ``en_q`` high in 76% of its cycles.
 
 Scan
 ====
@@ -645,9 +676,9 @@ an odd length gives out the complement of what was shifted in.
    * - 1, 3, 5, 7, 9, 11, 13, 15
      - ``clk``
      - 118
-     - chain 1 of tile t (2,622)
-     - 2,740
-     - no
+     - chain 1 of tile t (2,623)
+     - 2,741
+     - yes
    * - 16
      - ``cfg_clk``
      - 75
@@ -655,25 +686,28 @@ an odd length gives out the complement of what was shifted in.
      - 75
      - yes
 
-The lengths and polarities are those that the scan shift run (``make
-scan-shift``) traced in the routed netlists of the signed-off layouts and
-shifted through, and every chain passed (`Sign-off of both levels, flat
-timing <../runs/09-signoff.rst>`__). That run drove ``cfg_clk`` from the same
-clock as ``clk``, held both resets inactive and left the functional inputs
+The floorplan check traced the top's share of each chain in the placed top of
+release 1.2. The scan shift run (``make scan-shift``) traced the tile's two
+chains in the routed tile and shifted through them, and both passed. The
+polarities follow from the lengths. Through the 17 chains of the routed top
+the scan shift run passed on every chain (`Release 1.2
+<../runs/17-release-1-2.rst>`__). That run drives ``cfg_clk`` from the same
+clock as ``clk``, holds both resets inactive and leaves the functional inputs
 unknown.
 
 In ``shift``, ``scan_en`` is 1, which selects every flop's scan input and
 opens every clock gate through its test enable, and both clocks run at
-100 MHz. The top met setup in ``shift`` by +123.1 ps at SS (`Sign-off of both
-levels, flat timing <../runs/09-signoff.rst>`__). In ``func``, ``scan_en`` is
-held at 0.
+100 MHz. The top met setup in ``shift`` by +65.9 ps at SS (`Release 1.2
+<../runs/17-release-1-2.rst>`__). In ``func``, ``scan_en`` is held at 0.
 
-In the routed netlist of the top signed off in `Sign-off of both levels, flat
-timing <../runs/09-signoff.rst>`__, 14 flops stay off the chains. They are
-both stages of the three register-port synchronizers and the four flops of
-each reset synchronizer, since a scanned stage would break its synchronizer in
-``shift``. Every flop of the tile is on a chain. The SRAMs have no test logic
-around them.
+In the top, 14 flops stay off the chains. They are both stages
+of the three register-port synchronizers and the four flops of each reset
+synchronizer, since a scanned stage would break its synchronizer in
+``shift``. The spare flops are off the chains as well, 38 at the top and 40
+in each tile. The chain trace counts them apart, and the floorplan check finds
+each one inert, with ``CLK``, ``SE``, ``D`` and ``SI`` on a tie cell and ``QN``
+open (`Release 1.2 <../runs/17-release-1-2.rst>`__). Every other flop of the
+tile is on a chain. The SRAMs have no test logic around them.
 
 SRAMs
 =====
@@ -733,12 +767,11 @@ estimate.
      - 318.873, 106.416 um
      - samples of tile 4
 
-The places are those of the layout signed off in `Sign-off of both levels,
-flat timing <../runs/09-signoff.rst>`__. The kit has no layout for these
+The places are the same in all releases. The kit has no layout for these
 macros, and the GDS merge was allowed to leave their cells empty. In the top's
 GDS the cells ``fakeregfile_128x64`` and ``fakeram7_128x64`` hold no shape at
 all, not even a boundary, and the ten instances of them stand at the corners
-above. Sign-off's DRC and LVS took the macros as black boxes by their LEF
+above. Sign-off's DRC and LVS take the macros as black boxes by their LEF
 pins.
 
 Integration merges the SRAMs' layouts into these two cells by name and then
@@ -747,6 +780,229 @@ that the top was routed against, its pins, obstructions and M4 supply rails
 included. The top reaches every pin of a buffer slice along M4 from the
 channel on its west side, with M5 blocked over the pin column, and joins the
 macros' M4 rails with M5 straps.
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a fix found after tape-out
+can be made in metal alone. A cluster holds 17 cells of the kit, all RVT at
+the smallest drive, in two neighbouring rows with one free site between
+cells. Its outputs are open. The cells are named
+``spare_<cluster>_<kind>_<n>``, the ties ``spare_<cluster>_tielo`` and
+``spare_<cluster>_tiehi``, and their nets ``spare_<cluster>_low`` and
+``spare_<cluster>_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of a cluster
+     - Count
+     - Inputs tied to
+   * - ``SDFHx1_ASAP7_75t_R`` scan flop
+     - 2
+     - ``spare_<cluster>_low`` (``CLK``, ``SE``, ``D``, ``SI``)
+   * - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 3 each
+     - ``spare_<cluster>_high``
+   * - ``INVx1_ASAP7_75t_R``, ``BUFx2_ASAP7_75t_R``
+     - 2 each
+     - ``spare_<cluster>_high``
+   * - ``AO22x1_ASAP7_75t_R`` (a two-input mux with an inverter)
+     - 2
+     - ``spare_<cluster>_high``
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - ``spare_<cluster>_high``
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Share of the level's cell area
+     - Distance from a register to its nearest cluster, mean and largest
+   * - ``dbp_tile``
+     - 20
+     - 340
+     - 40.2 um2
+     - 0.81% of 4,977.6 um2
+     - 7.37 um and 16.38 um, over 5,245 registers
+   * - ``dbp_top``
+     - 19
+     - 323
+     - 38.2 um2
+     - 1.83% of 2,094.6 um2
+     - 17.89 um and 46.83 um, over 1,970 registers
+
+The cell areas leave out fill, decap and tap cells, and at the top the tiles
+and the SRAMs as well. A distance runs in a straight line from the centre of a
+register to the centre of the box around its nearest cluster. The farthest
+register of the tile is ``u_east_edge.g_sample[2].taps[15]``, from
+``spare_x3y0``, and that of the top is ``u_port_cfg.rdata_q[19]``, from
+``spare_port_cfg0`` (`Spare cells <../runs/16-spares.rst>`__).
+
+Placement
+---------
+
+The tables give the origin of each cluster, the smallest x and y of its
+cells, from the placement records of release 1.2 (`Spare cells
+<../runs/16-spares.rst>`__).
+
+The tile's clusters stand on a grid of four columns and five rows over its
+core, and ``spare_x<i>y<j>`` is the cluster of column i from the west and row
+j from the south. The four clusters at the south ends of the west and east
+edges stand about 5.3 um further in than the rest of their columns, clear of
+the neighbour pins and the link registers and port buffers beside them. The
+origins are in the tile's own coordinates. In the lower row of the top, which
+is mirrored, the clusters keep these distances from the tile's north edge in
+place of its south edge.
+
+.. list-table:: Origins of the tile's clusters in um
+   :header-rows: 1
+
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+   * - 4
+     - ``spare_x0y4`` at 7.830, 86.940
+     - ``spare_x1y4`` at 26.190, 86.940
+     - ``spare_x2y4`` at 43.740, 86.940
+     - ``spare_x3y4`` at 61.722, 86.940
+   * - 3
+     - ``spare_x0y3`` at 7.830, 67.770
+     - ``spare_x1y3`` at 26.190, 67.500
+     - ``spare_x2y3`` at 43.740, 67.770
+     - ``spare_x3y3`` at 61.722, 67.770
+   * - 2
+     - ``spare_x0y2`` at 7.830, 48.600
+     - ``spare_x1y2`` at 26.190, 48.600
+     - ``spare_x2y2`` at 43.740, 48.600
+     - ``spare_x3y2`` at 61.722, 48.600
+   * - 1
+     - ``spare_x0y1`` at 13.176, 29.430
+     - ``spare_x1y1`` at 26.190, 29.700
+     - ``spare_x2y1`` at 43.740, 29.430
+     - ``spare_x3y1`` at 56.430, 29.430
+   * - 0
+     - ``spare_x0y0`` at 13.176, 10.260
+     - ``spare_x1y0`` at 26.190, 10.260
+     - ``spare_x2y0`` at 43.740, 10.260
+     - ``spare_x3y0`` at 56.430, 10.260
+
+The top's clusters stand beside its own logic, outside the regions of the
+feeder, output and broadcast registers and the memories' pin channels.
+
+.. list-table:: Origins of the top's clusters in um
+   :header-rows: 1
+
+   * - Cluster
+     - Origin
+     - Beside
+   * - ``spare_port_core0``
+     - 160.812, 111.510
+     - the register port's core side, west of the broadcast region
+   * - ``spare_port_core1``
+     - 158.922, 122.850
+     - the register port's core side, west of the broadcast region
+   * - ``spare_port_core2``
+     - 160.812, 134.460
+     - the register port's core side, west of the broadcast region
+   * - ``spare_flow0``
+     - 207.252, 110.970
+     - the flow control, east of the broadcast region
+   * - ``spare_flow1``
+     - 208.494, 122.850
+     - the flow control, east of the broadcast region
+   * - ``spare_flow2``
+     - 207.252, 134.730
+     - the flow control, east of the broadcast region
+   * - ``spare_feeder0``
+     - 38.934, 139.320
+     - the feeder registers of tile 0
+   * - ``spare_feeder1``
+     - 124.524, 139.320
+     - the feeder registers of tile 1
+   * - ``spare_feeder2``
+     - 210.060, 139.320
+     - the feeder registers of tile 2
+   * - ``spare_feeder3``
+     - 295.650, 139.320
+     - the feeder registers of tile 3
+   * - ``spare_feeder4``
+     - 295.650, 106.650
+     - the feeder registers of tile 4
+   * - ``spare_feeder5``
+     - 210.060, 106.650
+     - the feeder registers of tile 5
+   * - ``spare_feeder6``
+     - 124.524, 106.650
+     - the feeder registers of tile 6
+   * - ``spare_feeder7``
+     - 38.934, 106.650
+     - the feeder registers of tile 7
+   * - ``spare_output0``
+     - 346.194, 106.650
+     - the output registers, west of their column
+   * - ``spare_output1``
+     - 346.194, 122.850
+     - the output registers, west of their column
+   * - ``spare_output2``
+     - 346.194, 139.320
+     - the output registers, west of their column
+   * - ``spare_port_cfg0``
+     - 177.066, 0.540
+     - the register port's ``cfg_clk`` side, at the south pins
+   * - ``spare_port_cfg1``
+     - 189.054, 0.540
+     - the register port's ``cfg_clk`` side, at the south pins
+
+Ties and keeping
+----------------
+
+The clusters are inserted after the power grid and before any placement, and
+their cells are FIRM, so no placer, repair or tree step moves them. The routed
+DEF gives them as FIXED. The combinational spares, the ties and the tie nets
+are dont_touch, so repair neither sizes nor removes them. The spare flops are
+not dont_touch, because the tree builder stops at a dont_touch flop. Their
+``CLK``, ``SE``, ``D`` and ``SI`` hang on the cluster's TIELO, so they are no
+sinks of the clock tree and never clock, and both scan stitchers pass over
+``spare_*``. The spares draw leakage alone, since none of their inputs
+switches.
+
+``make check-spares`` holds each routed level to its placement record
+(``results/spare_cells.txt``, with instance, master, x, y and orientation).
+On the layouts of release 1.2 it found every recorded spare present, at its
+recorded size and threshold, FIXED at its recorded origin and orientation,
+and no other ``spare_*`` instance. Every spare input was on its cluster's tie
+nets, which reach nothing else, and every spare output was open. The
+floorplan check found the 40 spare flops of the tile and the 38 of the top
+inert (`Spare cells <../runs/16-spares.rst>`__).
+
+Metal-only changes
+------------------
+
+The routed layouts of release 1.2 are the base of every later metal-only
+change, and the RTL, testbench, constraints and scripts that build both
+levels stay as release 1.2 has them. A change takes a spare's inputs off its
+tie net, wires them and the spare's output to the logic it joins, and
+reroutes only the nets that change. A spare flop that a change uses joins the
+``clk`` tree at a leaf buffer and is stitched into the nearest chain, which
+grows by one, and from then on it is checked as a chained register.
+
+``runs/base.sha256`` holds the SHA-256 digests of the routed DEFs of both
+levels of release 1.2, and ``make check-base`` compares a rebuild with them.
+Both digests matched on the build of release 1.2 (`Release 1.2
+<../runs/17-release-1-2.rst>`__). The GDS carries write time stamps, so
+``make compare-gds`` compares each level's GDS with that of a reference build
+folder, given as ``GDS_REFERENCE``, by an XOR of the layouts, never by their
+bytes.
 
 Timing
 ======
@@ -765,34 +1021,43 @@ modes.
      - Hold, FF
      - Run
    * - tile, sign-off
-     - +1.3 ps
-     - +7.5 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - +5.1 ps
+     - +2.5 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - top, sign-off, tiles by their views
-     - +91.0 ps
-     - +13.6 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - +32.3 ps
+     - +14.6 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
    * - whole block, flat
-     - +9.2 ps
-     - +7.6 ps
-     - `Sign-off of both levels, flat timing <../runs/09-signoff.rst>`__
+     - +0.8 ps
+     - +8.2 ps
+     - `Release 1.2 <../runs/17-release-1-2.rst>`__
+
+The block's worst setup path in flat timing lies inside tile 1 and ends at
+``g_rotation[1].u_smooth.pair_product[1][23]``.
 
 The block can be timed in the chip in two ways. One takes the top's netlist,
 SPEF and resolved SDC with the tile's Liberty views, and the other both
 netlists and both SPEF files as one design. In both the SRAMs are timed by the
-kit's views.
+kit's views. For setup at SS the tile's slow view is up to 5.3 ps optimistic
+on the paths from a tile's ``scan_out`` pins to the top and up to 6.9 ps on
+the links between tiles, and for hold at FF the fast view is up to 11.4 ps
+optimistic on the ``scan_out`` paths (see Building the views).
 
 Enable and broadcast paths
 --------------------------
 
 The enable runs from ``en_q`` at the spine center to the clock gates of the
 tiles and to the top's registers that it holds, and the broadcast from
-``profile_q`` to the operand registers of the multipliers. Both are ordinary
-single-cycle paths with no exception. ``hard_paths.txt`` lists every endpoint
-with its setup and hold slack at SS and FF, from flat timing of the routed
-hierarchy in functional mode, and says in its header how the absence of
-exceptions was checked. The worst slack of each group (`Hand-off views and
-the hard path list <../runs/11-handoff-views.rst>`__):
+``profile_q`` to the tiles' profile copies, among them the operand registers
+of the multipliers, and to the copy gates and the zero-profile flag that
+follow the profile pins. Both are ordinary single-cycle paths with no
+exception. ``hard_paths.txt`` lists every endpoint with its setup and hold
+slack at SS and FF, from flat timing of the routed hierarchy in functional
+mode, and says in its header how the absence of exceptions was checked. The
+list is made as `Hand-off views and the hard path list
+<../runs/11-handoff-views.rst>`__ describes. The worst slack of each group in
+release 1.2 (`Release 1.2 <../runs/17-release-1-2.rst>`__):
 
 .. list-table:: Worst slack in ps
    :header-rows: 1
@@ -801,28 +1066,35 @@ the hard path list <../runs/11-handoff-views.rst>`__):
      - Endpoints
      - Setup, SS / FF
      - Hold, SS / FF
-   * - enable, the 46 clock gates of each tile
-     - 368
-     - +152.2 / +383.0
-     - +196.0 / +107.5
+   * - enable, the 61 clock gates of each tile
+     - 488
+     - +102.0 / +356.5
+     - +184.4 / +98.4
    * - enable, the top's own registers and clock gates
      - 106
-     - +295.8 / +469.1
-     - +61.5 / +24.5
-   * - broadcast, the 220 operand registers of each tile
-     - 1,760
-     - +120.9 / +408.9
-     - +130.9 / +67.6
+     - +295.8 / +470.5
+     - +41.8 / +28.1
+   * - broadcast, the 220 profile copy registers, 5 copy gates and the
+       zero-profile flag of each tile
+     - 1,808
+     - +79.6 / +344.8
+     - +132.3 / +71.4
 
-The thinnest hold of the enable group is a scan input at the top
-(``u_profile.profile_q[73]``), which the enable reaches through the scan
-chain. The worst of each tile is in ``hard_paths_summary.rst``.
+The thinnest hold of the enable group is at the top, at the data input of
+the flow control's ``u_flow.valid_q[0]``. The worst of each tile is in
+``hard_paths_summary.rst``.
 
 Estimates and unchecked items
 =============================
 
-The items below rest on the sign-off runs of `Sign-off of both levels, flat
-timing <../runs/09-signoff.rst>`__.
+The items below rest on the sign-off runs of release 1.2 (`Release 1.2
+<../runs/17-release-1-2.rst>`__). The run of the release tile took its power,
+size, routing, placement and slack again, and the run of the release top its
+placement, routing and slack. The tile's other checks, among them IR drop,
+LVS, equivalence, crossings and the bench, come from a whole sign-off run of
+an earlier tile build of release 1.2, whose threshold recovery differed. The
+power and IR drop of the top with the tiles' current, the DRC windows of both
+levels and the top's other checks are those of the clean-clone run.
 
 .. list-table::
    :header-rows: 1
@@ -835,6 +1107,12 @@ timing <../runs/09-signoff.rst>`__.
      - estimates
      - The SRAM views are typical only, and the SRAMs' power is what their
        Liberty and the 2 mW counted for each macro state.
+   * - Tile's Liberty views at single pins
+     - up to 5.3 ps optimistic on ``scan_out`` and 6.9 ps on the links for
+       setup at SS, 11.4 ps on ``scan_out`` for hold at FF
+     - The hand-off check compares the worst slack of each group on the
+       views with flat timing. Every group agreed within the check's 5 ps
+       tolerance, and the check passed. Single pins differ more.
    * - Power figures
      - one workload at TT
      - The bench's ``workload`` run sends vectors back to back with
@@ -843,20 +1121,18 @@ timing <../runs/09-signoff.rst>`__.
        out.
    * - DRC
      - sampled windows
-     - The deck runs on windows that the command draws, 36 of 80 in the tile
-       and 190 of 950 at the top. Two more draws on the tile and one on the
-       top judged no marker either. How far the draws overlap was not worked
-       out, so the share of windows checked at least once is not known. The
-       router reported no marker on either whole die.
+     - The deck runs on windows that the command draws, 36 of the
+       tile's 80 and 190 of the top's 950.
+       The router reported no marker on either whole die.
    * - SRAM layouts
      - not in the GDS
-     - The kit has no layout for the SRAMs. DRC and LVS took them as black
+     - The kit has no layout for the SRAMs. DRC and LVS take them as black
        boxes by their LEF pins.
    * - LVS
      - traced, not extracted
-     - The kit has no LVS deck. The GDS's metal and vias were traced to the
-       cells' pins, the tiles to their pins at the top, and the SRAMs were
-       black boxes.
+     - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to
+       the cells' pins, the tiles to their pins at the top, and takes the
+       SRAMs as black boxes.
    * - Antenna
      - not checked
      - The kit has no antenna rules.

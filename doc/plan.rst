@@ -488,7 +488,9 @@ M5 pins that reach 0.24 um into the tile, like the M4 neighbour pins, so that
 a via of the top on a pin stands clear of the tile's own cut below it. The
 tile's abstract carries its V4 cuts within 0.5 um of the outline for the same
 reason. The top's pins are placed by the data flow, and the interface
-specification gives their function.
+specification gives their function. From release 1.2 on, every signal pin of
+the top keeps the shape that release 1.1's pin placer gave it, so that a new
+layout moves no pin.
 
 .. list-table::
    :header-rows: 1

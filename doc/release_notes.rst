@@ -2,6 +2,130 @@
 Whelk-DBP release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 lays out both levels again with spare cells, so that a fix found
+after tape-out can be made in metal alone, and it is the base of later
+metal-only changes. The RTL, the bench, the constraints, the pins and the
+outlines are those of release 1.1. Both levels end as release 1.1 did: the
+tile's verdict is SIGNOFF OPEN on its power goal alone and the top's is OPEN
+through the tile's (`Release 1.2 <../runs/17-release-1-2.rst>`__). Every other
+target of release 1.1 holds.
+
+What changed
+------------
+
+- Spare cells. Each cluster holds two scan flops, three NAND2, three NOR2, two
+  inverters, two buffers, two AO22 and an XOR2 at RVT and the smallest drive,
+  with a TIELO and a TIEHI for their inputs. The tile has 20 clusters on a
+  grid of about 20 um, 340 cells and 0.81% of its cell area. The top has 19
+  beside the register port, the flow control, the feeder strips and the output
+  column, 323 cells and 1.83% of its own cell area. A flow stage places them
+  after the power grid, FIRM, and the scan stitchers pass them by. The plan's
+  Spare cells section and the design review's S2 and S3 describe them.
+- Checks of the spares. The floorplan check and the chain trace count spare
+  flops apart and show each inert. ``make check-spares`` holds the routed
+  levels to the insertion's placement record and reports the spares.
+- The base. runs/base.sha256 holds the SHA-256 digests of both routed DEFs
+  (``make check-base``), and ``make compare-gds`` compares GDS files by an XOR
+  of the layouts. From this release on, the RTL, the bench, the constraints
+  and the scripts that build both levels stay as they are, and a metal-only
+  change keeps its RTL and bench edits in a patch.
+- Tile flow. Clusters keep 12 um from the neighbour pins' edges, the repairs
+  before routing keep 8 ps of setup, the tile keeps its V4 cuts 0.15 um inside
+  its west and east edges, and the threshold recovery leaves the cells behind
+  ``enable`` and ``profile`` alone and keeps the 6 ps margin on every path
+  through a moved cell (`Spare cells <../runs/16-spares.rst>`__).
+- Top flow. A net of the clock tree takes at most two memory clock gates, and
+  the tree builder's skew limit is 30 ps.
+- Top pins. The pin placer had put the top's pins anew in each release, within
+  their spans, and the first layout of this release moved 1,098 of 1,140
+  signal pins. Every signal pin now has the shape that release 1.1 gave it,
+  fixed (flow/dbp_top/pins.tcl and pin_shapes.tcl, written by
+  scripts/pin_table), and all 1,140 match. The tile's pins were already fixed
+  by its own script and are unchanged.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Figure
+     - Target
+     - Release 1.2
+     - Release 1.1
+   * - Power, tile
+     - 22.3 mW
+     - 23.04 mW (pending)
+     - 22.97 mW
+   * - Power, top (estimate)
+     - 274.1 mW
+     - 267.2 mW
+     - 265.2 mW
+   * - Sign-off verdict, tile / top
+     - SIGNOFF PASS
+     - OPEN / OPEN, on the tile's power goal
+     - OPEN / OPEN
+   * - Setup at SS, tile / top (sign-off)
+     - >= 0
+     - +5.1 / +32.3 ps
+     - +4.8 / +55.3 ps
+   * - Hold at FF, tile / top (sign-off)
+     - >= 0
+     - +2.5 / +14.6 ps
+     - +2.5 / +13.2 ps
+   * - Flat timing, setup at SS / hold at FF
+     - >= 0
+     - +0.8 / +8.2 ps
+     - +1.2 / +8.2 ps
+   * - Enable paths, setup / hold, SS and FF
+     - >= 0, no exception
+     - 594 endpoints: +102.0 and +356.5 / +41.8 and +28.1 ps
+     - +91.8 and +371.3 / +79.8 and +35.2 ps
+   * - Broadcast paths, setup / hold, SS and FF
+     - >= 0, no exception
+     - 1,808 endpoints: +79.6 and +344.8 / +132.3 and +71.4 ps
+     - +51.0 and +343.7 / +141.7 and +80.4 ps
+   * - Skew, flat at SS: hierarchy / tile / top
+     - 120 / 70 / 50 ps
+     - 35.4 / 14.0 / 31.2 ps
+     - 55.3 / 17.5 / 46.4 ps
+   * - Static IR drop, tile / top
+     - 1.0% / 2.0%
+     - 0.146% / 0.73% (top an estimate)
+     - 0.145% / 0.65%
+   * - SLVT share, tile / top / block
+     - 25%
+     - 8.9% / 14.3% / 9.2%
+     - 9.2% / 8.8% / 9.2%
+   * - Spare cells, tile / top
+     - about 1% / 2% of cell area
+     - 340, 0.81% / 323, 1.83%
+     - none
+
+Known limitations and open items
+--------------------------------
+
+- The tile's power goal is missed by 0.74 mW. The spares draw leakage alone
+  (0.03 uW in a tile), and the rest of the rise over release 1.1 comes from
+  the repairs before routing.
+- The tile's Liberty view is up to 5.3 ps optimistic on single ``scan_out``
+  pins at SS, within the view check's tolerance on each group's worst slack.
+  A layout of this release in which a ``scan_out`` pin set the group's worst
+  failed that check by 0.5 ps (`Spare cells <../runs/16-spares.rst>`__).
+- Flat setup at SS is +0.8 ps, inside tile 1's smoothing, where the tile alone
+  times the same path at +5.1 ps.
+- The top's setup at sign-off is +32.3 ps against +55.3 ps in release 1.1, on
+  the path from ``in_data[371]`` to its input register, whose budget counts
+  from the top's mean clock arrival. Its cause was not looked into.
+- The top's registers lie up to 46.8 um from the nearest cluster
+  (``u_port_cfg.rdata_q[19]``), and its input register column has no cluster
+  beside it.
+- Every limitation and open item of release 1.1 below still holds.
+
 Release 1.1
 ===========
 

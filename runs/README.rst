@@ -363,3 +363,66 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - same DEFs as b9e8ad8
+   * - `Spare cells <16-spares.rst>`__, clusters on the grid
+     - 0aff0e9 without the keep-outs
+     - tile, ECO and recovery
+     - routed +1.37, after ECO +2.09, finished -1.2
+     - finished -1.5
+     - after ECO +1.06
+     - 0
+     - 0
+     - 4,968 um2 of cells, not kept
+   * - `Spare cells <16-spares.rst>`__, clusters 12 um off the pin edges
+     - trial of 0aff0e9
+     - tile, ECO and recovery
+     - routed -2.21, after ECO +3.62
+     - not judged
+     - after ECO +2.08
+     - 0
+     - 0
+     - not kept alone
+   * - `Spare cells <16-spares.rst>`__, both, 8 ps of setup before routing
+     - trial of 0aff0e9
+     - tile, ECO and recovery
+     - routed -1.14, after ECO +6.52
+     - not judged
+     - after ECO +1.70
+     - 0
+     - 0
+     - kept
+   * - `Spare cells <16-spares.rst>`__, grid tile under the top
+     - trial of 0aff0e9
+     - top, detailed routing and ECO
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 M5 spacing markers left
+     - not kept
+   * - `Spare cells <16-spares.rst>`__, V4 cuts off the edges, recovery by margin, memory gates spread
+     - 5eb53b2
+     - both levels to GDS, own checks
+     - tile +5.1, top +75.4 (sign-off); flat +0.8
+     - 0
+     - tile +2.5, top +7.4 (sign-off); flat +8.2
+     - 0
+     - 0
+     - tile 23.04 mW, 4,977.6 um2 of cells
+   * - `Spare cells <16-spares.rst>`__, top pins fixed at release 1.1's shapes
+     - 071bff9
+     - both levels to GDS, own checks
+     - tile +5.1, top +32.3 (sign-off)
+     - 0
+     - tile +2.5, top +14.6 (sign-off)
+     - 0
+     - 0
+     - top 2,094.6 um2 of own cells
+   * - `Release 1.2 <17-release-1-2.rst>`__, make signoff on a clean clone
+     - 071bff9
+     - sign-off, both levels, own checks, and make handoff
+     - tile +5.1, top +32.3 (sign-off); flat +0.8
+     - 0
+     - tile +2.5, top +14.6 (sign-off); flat +8.2
+     - 0
+     - 0
+     - tile 23.04 mW, top 267.2 mW; DEFs as runs/base.sha256
