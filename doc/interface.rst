@@ -11,6 +11,10 @@ positions per tile. At one position per tile ``in_data`` and ``out_data`` are
 turns vectors into results is specified in the plan's Arithmetic section, and
 model/dbp_model.py computes it.
 
+This document describes release 1.3. It differs from release 1.2 only in the
+revision field of ``ID`` and in the level_high flag of ``STATUS`` and
+``STATUS_CLEAR``, which are marked as of release 1.3 where they appear.
+
 Top ports
 =========
 
@@ -157,6 +161,16 @@ vector, so the results of its neighbours change as if it had never been sent.
 While ``CONTROL.hold`` is set the feeder reads nothing, vectors accumulate in
 the buffer, and no result leaves.
 
+As of release 1.3, ``STATUS.level_high`` is set at every rising ``clk`` edge at
+which the buffer level, as ``STATUS[15:8]`` reports it, is 96 or more (three
+quarters of the buffer). It stays set until the host writes 1 to
+``STATUS_CLEAR[2]`` or the core is reset. The feeder reads a vector in every
+cycle in which the buffer holds one, and at most one vector arrives per cycle,
+so the level grows only while ``CONTROL.hold`` is set and during the flush
+after a core reset, which ends long before the level could reach 96. The flag
+therefore shows that a hold brought the buffer within 32 vectors of overflow.
+A buffer that runs empty, as it does at the subcarrier rate, sets nothing.
+
 A profile select lands on one vector boundary. Every vector before the
 boundary is computed under the old profile and every vector from it on under
 the new one. The boundary is the first vector whose filter stage runs in the
@@ -224,8 +238,10 @@ and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - {8'h44, 8'h42, 8'h50, 4'(positions per tile), 4'h1}, 0x44425021 at
-       two positions per tile and 0x44425011 at one
+     - {8'h44, 8'h42, 8'h50, 4'(positions per tile), 4'(revision)}. As of
+       release 1.3 the revision is 2, 0x44425022 at two positions per tile
+       and 0x44425012 at one. Release 1.2 reads revision 1 (0x44425021 and
+       0x44425011)
    * - 0x04
      - ``CONTROL``
      - RW
@@ -233,12 +249,14 @@ and ignore writes.
    * - 0x08
      - ``STATUS``
      - RO
-     - [0] profile_valid, [1] overflow (sticky), [15:8] buffer level (0 to
-       128), [22:16] selected profile index, other bits 0
+     - [0] profile_valid, [1] overflow (sticky), [2] level_high (sticky, as
+       of release 1.3), [15:8] buffer level (0 to 128), [22:16] selected
+       profile index, other bits 0
    * - 0x0C
      - ``STATUS_CLEAR``
      - WO
-     - writing 1 to [1] clears overflow, reads 0
+     - writing 1 to [1] clears overflow, and writing 1 to [2] clears
+       level_high (as of release 1.3), reads 0
    * - 0x10
      - ``PROFILE_DATA0``
      - RW
@@ -386,6 +404,9 @@ acknowledge of any access that the reset cut.
    * - ``STATUS.overflow``
      - 0
      - kept
+   * - ``STATUS.level_high``
+     - 0
+     - kept
    * - ``STATUS`` buffer level
      - 0, then counts vectors accepted after the reset
      - kept
@@ -489,9 +510,31 @@ Where requests meet
        applies from there.
    * - ``STATUS_CLEAR`` served in a cycle in which a vector is dropped
      - ``STATUS.overflow`` stays set.
+   * - ``STATUS_CLEAR[2]`` served at an edge at which the level is 96 or
+       more
+     - ``STATUS.level_high`` stays set, as overflow does. A clear while a hold
+       keeps the level at 96 or more therefore has no effect.
+   * - ``STATUS_CLEAR`` with [1] and [2] set
+     - Each flag is cleared unless its own set meets the clear at that edge.
+   * - ``CONTROL.hold`` set while vectors arrive
+     - The level rises by one for each vector. ``STATUS.level_high`` is set
+       at the edge after the level first shows 96, and ``STATUS.overflow``
+       with the first vector dropped at 128. Clearing the hold clears
+       neither.
+   * - buffer running empty
+     - Ordinary rate matching. No status bit is set.
+   * - core reset while ``STATUS.level_high`` is set or the level is 96 or
+       more
+     - The reset wins, and ``STATUS.level_high`` is 0 from the first edge in
+       reset. Vectors accepted during the flush leave it 0.
    * - ``STATUS`` read while the level or a status bit changes
      - The order is free. The read returns the value before or after the
        change.
+   * - ``STATUS`` read as the level reaches 96
+     - ``STATUS.level_high`` follows the level by one edge, so a read can
+       return a level of 96 with level_high still 0. The level moves by at
+       most one per cycle, so a read that returns 97 or more returns
+       level_high set.
    * - ``CONTROL.hold`` written while vectors arrive
      - Writes to the buffer go on. Reads stop or resume a few cycles after
        the write is served, and the exact cycle is free.

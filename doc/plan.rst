@@ -882,3 +882,72 @@ across a write), ``saturation`` and ``host_order`` (the register port driven
 out of the four-phase order, against the interface specification's table of
 outcomes). The tile's configuration runs the same bench with a separate
 ``model_cases`` run in place of ``host_order``.
+
+Release 1.3 change
+==================
+
+Release 1.3 makes one functional change at the top, in metal alone, on the
+routed layouts of release 1.2. The revision field ``ID[3:0]`` goes from 1 to 2
+(0x44425022 at two positions per tile, 0x44425012 at one), and ``STATUS[2]``
+becomes level_high. This sticky flag is set at every core edge at which the
+buffer level, as ``STATUS[15:8]`` reports it, is 96 or more of 128, and is
+cleared by writing 1 to ``STATUS_CLEAR[2]``. A set and a clear at one edge
+leave it set, as for overflow, and a core reset clears it. A buffer that runs
+empty sets nothing, because at 21.6 against 21.25 GS/s it runs empty about
+once in 62 cycles of ordinary traffic. The interface specification gives the
+outcomes.
+
+The RTL, the testbench, the constraints and the scripts that build both levels
+stay as release 1.2 has them, so that make rebuilds the base. The change is
+eco/release-1.3.patch, one unified diff against the repository, and
+``eco/apply.sh DIR`` copies the sources into DIR and applies it, or fails if
+any hunk does not apply exactly. With ``--base-rtl`` the copy keeps release
+1.2's RTL, to run the changed testbench on it. The patch changes
+dbp_top_port_core, the testbench and the run lists of tb/run_bench.sh and
+design.json. The testbench gains the run ``level_high`` and expects the flag
+wherever the ``overflow`` run and the model's overflow case fill the buffer.
+The model and the case files stay as they are, since the flag changes no
+result. The tile is not changed.
+
+The level is the buffer's 8-bit count ``level_q``, 0 to 128, so the test
+level >= 96 is level[7] | (level[6] & level[5]). The term level[7] is needed,
+since a full buffer (128) has level[6] and level[5] clear. The clear uses the
+decode of the overflow clear, a write to ``STATUS_CLEAR`` served under the
+synchronized request, and takes ``held_data[2]`` where the overflow clear
+takes ``held_data[1]``. In the layout, the flag is one spare scan
+flop and a few spare gates from the clusters beside the register port's core
+side. The flop joins the ``clk`` tree at a leaf buffer and an existing scan
+chain, which grows by one. The flop has only an inverted output, so the logic
+below takes the flag through an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - flag register
+     - one scan flop
+   * - (level[6] & level[5]) | (flag & not clear)
+     - AO22
+   * - not clear, from the ``STATUS_CLEAR`` write decode and ``held_data[2]``
+     - NAND2
+   * - OR with level[7], AND with the synchronous reset
+     - two NOR2, INV
+   * - flag from the flop's inverted output
+     - INV
+   * - read data bit 2, the ``STATUS`` address decode and the flag, into the
+       bit's existing read term
+     - AO22
+   * - ``ID`` bit 1 takes the decode of address 0x00
+     - AO22
+   * - ``ID`` bit 0 drops it
+     - the gate input moved to a tie, or NOR2 and INV
+
+That is one flop, three AO22, one NAND2, two or three NOR2 and two or three
+inverters, which two of the clusters hold. The count assumes that the
+synthesized top carries the ``STATUS_CLEAR`` write decode, the address decodes
+of ``STATUS`` and ``ID`` and the read terms of bits 0 to 2 as nets of their
+own. Where synthesis has merged one of them into other logic, its decode takes
+more gates. The new paths start at ``level_q``, at the flag and at
+``held_data[2]``, which the register port's qualified crossing already covers,
+and end at the flag and at the read-data register at the spine center.
