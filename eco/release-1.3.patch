@@ -1,0 +1,337 @@
+--- a/design.json
++++ b/design.json
+@@ -73,7 +73,8 @@
+       "+test=cfg_reset +seed=9",
+       "+test=reset_offsets +seed=10",
+       "+test=saturation +seed=11",
+-      "+test=host_order +seed=13"
++      "+test=host_order +seed=13",
++      "+test=level_high +seed=14"
+     ]
+   },
+   "spec": "doc/plan.rst",
+--- a/tb/dbp_tb.sv
++++ b/tb/dbp_tb.sv
+@@ -12,6 +12,7 @@
+   localparam int RESET_SETTLE_EDGES = 4;
+   localparam int DEPTH_LIMIT = 24;
+   localparam int ACCESS_CYCLES_LIMIT = 10;
++  localparam int LEVEL_HIGH = 96;
+   localparam real CFG_PERIOD_NS = 10.0;
+   localparam real DRIVE_DELAY_NS = 1.0;
+ 
+@@ -34,12 +35,12 @@
+   localparam logic [7:0] ADDRESS_ACTIVE_DATA0 = 8'h28;
+   localparam logic [7:0] ADDRESS_ACTIVE_DATA1 = 8'h2C;
+   localparam logic [7:0] ADDRESS_ACTIVE_DATA2 = 8'h30;
+-  localparam logic [31:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h1};
++  localparam logic [31:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h2};
+ 
+   // STATUS fields
+   localparam int STATUS_PROFILE_VALID = 0;
+   localparam int STATUS_OVERFLOW = 1;
+-  localparam int STATUS_RESERVED = 2;
++  localparam int STATUS_LEVEL_HIGH = 2;
+ 
+   // input patterns
+   localparam int PATTERN_EVERY = 0;
+@@ -685,7 +686,7 @@
+     cfg_read_expect(ADDRESS_ACTIVE_DATA2, 32'(profile[PROFILE_BITS-1:64]), '1, {what, ", ACTIVE_DATA2"});
+   endtask
+ 
+-  task automatic check_status(int profile_valid, int overflow, int reserved, int level, int selected, string what);
++  task automatic check_status(int profile_valid, int overflow, int level_high, int level, int selected, string what);
+     logic [31:0] expected;
+     logic [31:0] mask;
+     expected = '0;
+@@ -698,9 +699,9 @@
+       expected[STATUS_OVERFLOW] = overflow[0];
+       mask[STATUS_OVERFLOW] = 1'b1;
+     end
+-    if (reserved >= 0) begin
+-      expected[STATUS_RESERVED] = reserved[0];
+-      mask[STATUS_RESERVED] = 1'b1;
++    if (level_high >= 0) begin
++      expected[STATUS_LEVEL_HIGH] = level_high[0];
++      mask[STATUS_LEVEL_HIGH] = 1'b1;
+     end
+     if (level >= 0) begin
+       expected[15:8] = 8'(level);
+@@ -904,6 +905,7 @@
+       end
+     join
+     trail(STYLE_REALISTIC);
++    check_status(1, 0, 0, 0, first, "after the subcarrier rate");
+   endtask
+ 
+   task automatic run_random_gaps();
+@@ -925,7 +927,7 @@
+         for (int i = 0; i < 6; i++) begin
+           repeat (stimulus::range(100, 500)) @(posedge clk);
+           select_profile(indices[stimulus::range(0, 3)]);
+-          check_status(1, 0, -1, -1, -1, "between gaps");
++          check_status(1, 0, 0, -1, -1, "between gaps");
+         end
+       end
+     join
+@@ -1000,17 +1002,17 @@
+     idle(4);
+     if (dropped_vectors != extra)
+       fail($sformatf("bench dropped %0d vectors, expected %0d", dropped_vectors, extra));
+-    check_status(1, 1, 0, BUFFER_DEPTH, first, "full and held");
++    check_status(1, 1, 1, BUFFER_DEPTH, first, "full and held");
+     cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h1);
+-    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after a clear write without bit 1");
++    check_status(1, 1, 1, BUFFER_DEPTH, -1, "after a clear write without bit 1");
+     cfg_read_expect(ADDRESS_STATUS_CLEAR, 32'h0, '1, "STATUS_CLEAR");
+     cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+-    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after clearing the overflow");
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "after clearing the overflow");
+     send_stream(2, STYLE_REALISTIC, PATTERN_EVERY);
+     idle(4);
+-    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after two more vectors");
++    check_status(1, 1, 1, BUFFER_DEPTH, -1, "after two more vectors");
+     cfg_write_register(ADDRESS_STATUS_CLEAR, 32'hFFFF_FFFF);
+-    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after the second clear");
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "after the second clear");
+ 
+     // a clear while vectors are still dropped leaves the bit set
+     fork
+@@ -1021,20 +1023,20 @@
+       end
+     join
+     idle(4);
+-    check_status(1, 1, 0, BUFFER_DEPTH, -1, "after a clear among drops");
++    check_status(1, 1, 1, BUFFER_DEPTH, -1, "after a clear among drops");
+     cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+-    check_status(1, 0, 0, BUFFER_DEPTH, -1, "after the third clear");
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "after the third clear");
+     select_profile(second);
+     set_hold(1'b0);
+     idle(BUFFER_DEPTH + 40);
+-    check_status(1, 0, 0, 0, second, "drained");
++    check_status(1, 0, 1, 0, second, "drained");
+     checkpoint("after the overflow");
+ 
+     // exactly full is no overflow
+     set_hold(1'b1);
+     send_stream(BUFFER_DEPTH, STYLE_FULL, PATTERN_EVERY);
+     idle(4);
+-    check_status(1, 0, 0, BUFFER_DEPTH, -1, "exactly full");
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "exactly full");
+ 
+     // Released while vectors keep arriving, the full buffer drops every vector written up to and in the
+     // cycle of the first read. That read is found from the first result, which leaves a fixed number of
+@@ -1053,14 +1055,165 @@
+       end
+     join
+     checkpoint("after the release among arrivals");
+-    check_status(1, 1, 0, 0, -1, "after the release among arrivals");
++    check_status(1, 1, 1, 0, -1, "after the release among arrivals");
+     cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
+-    check_status(1, 0, 0, 0, -1, "drained again");
++    check_status(1, 0, 1, 0, -1, "drained again");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
++    check_status(1, 0, 0, 0, -1, "after clearing level_high");
+     trail(STYLE_REALISTIC);
+     if (dropped_vectors <= extra + 2)
+       fail($sformatf("bench dropped only %0d vectors in all", dropped_vectors));
+   endtask
+ 
++  // the feeder held while the empty buffer fills to count vectors
++  task automatic fill_held(int count, int pattern);
++    set_hold(1'b1);
++    send_stream(count, STYLE_REALISTIC, pattern);
++    idle(4);
++  endtask
++
++  task automatic drain(string where);
++    set_hold(1'b0);
++    checkpoint(where);
++  endtask
++
++  // STATUS polled while a slow fill crosses the threshold. The flag follows the level by one edge, so a read
++  // that shows 96 may still show it clear.
++  task automatic poll_threshold(int count);
++    int polls;
++    int crossed;
++    logic [31:0] data;
++    int level;
++    polls = 0;
++    crossed = 0;
++    set_hold(1'b1);
++    fork
++      begin
++        send_stream(LEVEL_HIGH - 8, STYLE_REALISTIC, PATTERN_EVERY);
++        for (int i = 0; i < count - (LEVEL_HIGH - 8); i++) begin
++          send(stimulus::vector(STYLE_REALISTIC));
++          idle(stimulus::range(20, 80));
++        end
++        traffic_stop = 1'b1;
++      end
++      begin
++        while (!traffic_stop) begin
++          cfg_read_register(ADDRESS_STATUS, data);
++          read_checks++;
++          polls++;
++          level = int'(data[15:8]);
++          crossed += level >= LEVEL_HIGH - 8 && level <= LEVEL_HIGH + 8;
++          if (level < LEVEL_HIGH && data[STATUS_LEVEL_HIGH] !== 1'b0)
++            fail($sformatf("STATUS %h: level_high set at a level of %0d", data, level));
++          if (level > LEVEL_HIGH && data[STATUS_LEVEL_HIGH] !== 1'b1)
++            fail($sformatf("STATUS %h: level_high clear at a level of %0d", data, level));
++        end
++      end
++    join
++    traffic_stop = 1'b0;
++    idle(4);
++    $display("INFO %0d STATUS reads during the slow fill, %0d of them within 8 of the threshold", polls, crossed);
++    if (crossed < 4)
++      fail($sformatf("only %0d STATUS reads fell near the threshold", crossed));
++  endtask
++
++  // STATUS[2] level_high, set at an edge at which the buffer holds 96 or more
++  task automatic run_level_high();
++    int index;
++    int count;
++    int extra;
++    minimum_vectors = 1200;
++    start_run();
++    cfg_read_expect(ADDRESS_ID, POSITIONS_PER_TILE == 1 ? 32'h4442_5012 : 32'h4442_5022, '1, "ID of revision 2");
++    index = stimulus::range(0, 127);
++    write_profile(index, stimulus::profile(1'b0));
++    select_profile(index);
++    check_status(1, 0, 0, 0, index, "before any traffic");
++    send_stream(60, STYLE_REALISTIC, PATTERN_EVERY);
++    checkpoint("before the first hold");
++
++    // a hold that peaks one short of the threshold sets nothing
++    fill_held(LEVEL_HIGH - 1, PATTERN_GAPS);
++    check_status(1, 0, 0, LEVEL_HIGH - 1, -1, "held at a level of 95");
++    drain("after a peak of 95");
++    check_status(1, 0, 0, 0, -1, "drained after a peak of 95");
++
++    // one that reaches it sets the flag, which stays set after the drain
++    fill_held(LEVEL_HIGH, PATTERN_EVERY);
++    check_status(1, 0, 1, LEVEL_HIGH, -1, "held at a level of 96");
++    drain("after a peak of 96");
++    check_status(1, 0, 1, 0, -1, "drained after a peak of 96");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
++    check_status(1, 0, 1, 0, -1, "after a clear of the overflow bit alone");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'hFFFF_FFFB);
++    check_status(1, 0, 1, 0, -1, "after a clear with bit 2 low");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
++    check_status(1, 0, 0, 0, -1, "after a clear of bit 2");
++    cfg_read_expect(ADDRESS_STATUS_CLEAR, 32'h0, '1, "STATUS_CLEAR");
++
++    // a clear served while the level is 96 or more meets a set at its edge and leaves the flag set
++    count = LEVEL_HIGH + stimulus::range(0, 20);
++    fill_held(count, PATTERN_GAPS);
++    check_status(1, 0, 1, count, -1, "held above the threshold");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
++    check_status(1, 0, 1, count, -1, "after a clear above the threshold");
++    drain("after the clear above the threshold");
++    check_status(1, 0, 1, 0, -1, "drained after the clear above the threshold");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
++    check_status(1, 0, 0, 0, -1, "after a clear below the threshold");
++
++    // a hold that lets the buffer fill and overflow, with the flag cleared at a full buffer
++    extra = stimulus::range(2, 6);
++    dropped_vectors = 0;
++    fill_held(BUFFER_DEPTH + extra, PATTERN_EVERY);
++    if (dropped_vectors != extra)
++      fail($sformatf("bench dropped %0d vectors, expected %0d", dropped_vectors, extra));
++    check_status(1, 1, 1, BUFFER_DEPTH, -1, "full and held");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "full, after a clear of the overflow bit");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h6);
++    check_status(1, 0, 1, BUFFER_DEPTH, -1, "full, after a clear of both bits");
++    drain("after the full buffer");
++    check_status(1, 0, 1, 0, -1, "drained after the full buffer");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h6);
++    check_status(1, 0, 0, 0, -1, "after a clear of both bits");
++
++    // STATUS read while the flag sets
++    poll_threshold(LEVEL_HIGH + 12);
++    check_status(1, 0, 1, LEVEL_HIGH + 12, -1, "after the slow fill");
++    drain("after the slow fill");
++
++    // core reset clears it, and traffic through the reset and the flush sets nothing
++    fill_held(LEVEL_HIGH + stimulus::range(0, 4), PATTERN_EVERY);
++    check_status(1, 0, 1, -1, -1, "held before the core reset");
++    fork
++      send_stream(0, STYLE_REALISTIC, PATTERN_EVERY);
++      begin
++        repeat (stimulus::range(5, 15)) @(posedge clk);
++        core_reset(stimulus::range(3, 10));
++        wait_ready_after_reset();
++        check_status(0, 0, 0, -1, 0, "after the core reset, traffic running");
++        select_profile(index);
++        repeat (100) @(posedge clk);
++        check_status(1, 0, 0, -1, index, "traffic after the core reset");
++        traffic_stop = 1'b1;
++      end
++    join
++    checkpoint("after the core reset");
++    core_reset(stimulus::range(3, 10));
++    wait_ready_after_reset();
++    check_status(0, 0, 0, 0, 0, "idle after a second core reset");
++    select_profile(index);
++
++    // running dry at the subcarrier rate and among gaps sets nothing
++    send_stream(500, STYLE_REALISTIC, PATTERN_RATE);
++    check_status(1, 0, 0, -1, index, "at the subcarrier rate");
++    send_stream(300, STYLE_REALISTIC, PATTERN_GAPS);
++    checkpoint("after the gaps");
++    check_status(1, 0, 0, 0, index, "after the subcarrier rate and the gaps");
++    trail(STYLE_REALISTIC);
++  endtask
++
+   task automatic run_profile_switch();
+     int indices[6];
+     profile_t profiles[6];
+@@ -1328,7 +1481,7 @@
+           check_status(0, 0, 0, -1, 0, "after a PROFILE_READ that follows the core reset");
+           cfg_write_register(ADDRESS_PROFILE_DATA0, 32'h1234_5678);
+           select_profile(trial == 1 ? first : second);
+-          check_status(1, 0, -1, -1, trial == 1 ? first : second, "after the select that follows the reset");
++          check_status(1, 0, 0, -1, trial == 1 ? first : second, "after the select that follows the reset");
+           repeat (100) @(posedge clk);
+           traffic_stop = 1'b1;
+         end
+@@ -2342,7 +2495,7 @@
+     for (int v = 0; v < first_dropped + dropped; v++)
+       send(case_workload_in[v]);
+     idle(4);
+-    check_status(1, 1, 0, BUFFER_DEPTH, 10, "model overflow case");
++    check_status(1, 1, 1, BUFFER_DEPTH, 10, "model overflow case");
+     set_hold(1'b0);
+     for (int v = first_dropped + dropped; v < count; v++)
+       send(case_workload_in[v]);
+@@ -2389,7 +2542,7 @@
+     case (test_name)
+       "reset_offsets": watchdog_ns = 500000.0;
+       "host_order": watchdog_ns = 200000.0;
+-      "empty_edge", "profile_switch", "cfg_reset", "core_reset": watchdog_ns = 50000.0;
++      "empty_edge", "profile_switch", "cfg_reset", "core_reset", "level_high": watchdog_ns = 50000.0;
+       default: watchdog_ns = 30000.0;
+     endcase
+ 
+@@ -2399,6 +2552,7 @@
+       "random_gaps": run_random_gaps();
+       "empty_edge": run_empty_edge();
+       "overflow": run_overflow();
++      "level_high": run_level_high();
+       "profile_switch": run_profile_switch();
+       "impulse": run_impulse();
+       "core_reset": run_core_reset();
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
+@@ -25,6 +25,7 @@
+   "+test=reset_offsets +seed=10"
+   "+test=saturation +seed=11"
+   "+test=host_order +seed=13"
++  "+test=level_high +seed=14"
+ )
+ 
+ # The kit's behavioural clock gate is RVT only and the RTL uses the LVT cell, whose function is the same,
