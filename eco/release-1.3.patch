@@ -10,6 +10,52 @@
      ]
    },
    "spec": "doc/plan.rst",
+--- a/rtl/dbp_top_port_core.sv
++++ b/rtl/dbp_top_port_core.sv
+@@ -44,7 +44,8 @@
+   localparam logic [CFG_ADDRESS_BITS-1:0] ADDRESS_ACTIVE_DATA0 = 8'h28;
+   localparam logic [CFG_ADDRESS_BITS-1:0] ADDRESS_ACTIVE_DATA1 = 8'h2C;
+   localparam logic [CFG_ADDRESS_BITS-1:0] ADDRESS_ACTIVE_DATA2 = 8'h30;
+-  localparam logic [CFG_DATA_BITS-1:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h1};
++  localparam logic [CFG_DATA_BITS-1:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h2};
++  localparam int LEVEL_HIGH = 3 * BUFFER_DEPTH / 4;
+   localparam int PROFILE_HIGH_BITS = PROFILE_BITS - 2 * CFG_DATA_BITS;
+ 
+   typedef enum logic [1:0] {
+@@ -60,6 +61,7 @@
+   logic                          select_q;
+   logic [READY_COUNT_BITS-1:0]   ready_count_q;
+   logic                          overflow_q;
++  logic                          level_high_q;
+   logic                          profile_valid_q;
+   logic [PROFILE_INDEX_BITS-1:0] selected_q;
+   logic [CFG_DATA_BITS-1:0]      status;
+@@ -190,6 +192,16 @@
+ 
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
++      level_high_q <= 1'b0;
++    end else if (level >= BUFFER_LEVEL_BITS'(LEVEL_HIGH)) begin
++      level_high_q <= 1'b1;
++    end else if (serve && held_write && held_address == ADDRESS_STATUS_CLEAR && held_data[2]) begin
++      level_high_q <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
+       profile_valid_q <= 1'b0;
+       selected_q <= '0;
+     end else if (select) begin
+@@ -198,7 +210,7 @@
+     end
+   end
+ 
+-  assign status = CFG_DATA_BITS'({selected_q, level, 6'b000000, overflow_q, profile_valid_q});
++  assign status = CFG_DATA_BITS'({selected_q, level, 5'b00000, level_high_q, overflow_q, profile_valid_q});
+ 
+   // read data
+   always_comb begin
 --- a/tb/dbp_tb.sv
 +++ b/tb/dbp_tb.sv
 @@ -12,6 +12,7 @@
