@@ -29,6 +29,19 @@ define synthesize
 	cp $(2) $(BUILD)/synth/$(1).sdc
 endef
 
+# $(call synthesize_copy,DIR,TOP,SDC,RTL,ROOT) synthesizes a patched copy of the sources, rooted at ROOT, into DIR
+define synthesize_copy
+	mkdir -p $(1)
+	rm -rf $(1)/$(2).stages
+	cd $(5) && env SYNTH_TOP=$(2) SYNTH_OUTPUT=$(1)/$(2).v SYNTH_STAGES=$(1)/$(2).stages \
+	    SYNTH_SDC="$(3)" SYNTH_RTL="$(4)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(SYNTH_EXE) --run-record $(1)/$(2).run.json $(SYNTH_SCRIPT) > $(1)/$(2).log 2>&1 \
+	    || { tail -n 30 $(1)/$(2).log; exit 1; }
+	cp $(3) $(1)/$(2).sdc
+endef
+
 # the open flow's make, with the router in place of OpenROAD
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
