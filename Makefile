@@ -150,6 +150,7 @@ clean-tile:
 	rm -rf $(TILE_DIR) $(BUILD)/synth/dbp_tile.*
 
 -include flow/dbp_top/top.mk
+-include eco/eco.mk
 
 # hand-off views
 # The tile goes to integration as its GDS, LEF and a Liberty view for each corner, and the top as its GDS. Both levels

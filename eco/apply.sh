@@ -36,8 +36,9 @@ fi
 mkdir -p "$copy" || exit 1
 copy=$(cd "$copy" && pwd)
 case "$copy/" in
+  "$root"/build/*) ;;
   "$root"/*)
-    echo "eco/apply.sh: the copy must lie outside the repository"
+    echo "eco/apply.sh: the copy must lie outside the repository or in its build folder"
     exit 1
     ;;
 esac
