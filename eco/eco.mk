@@ -20,13 +20,14 @@ ECO_ORFS = $(ORFS_MAKE) NUM_CORES=$(ECO_THREADS) DESIGN_CONFIG=$(TOP_CONFIG) FLO
     TILE_ABSTRACT=$(TILE_ABSTRACT) TILE_GDS=$(TILE_GDS) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_TOP_DIR)/logs \
     REPORTS_DIR=$(ECO_TOP_DIR)/reports OBJECTS_DIR=$(ECO_TOP_DIR)/objects
 
-$(eval $(call content_hash,$(ECO_DIR)/stamps/source.sha,$(ECO_PATCH) $(ROOT)/eco/apply.sh,))
-$(eval $(call content_hash,$(ECO_DIR)/stamps/layout.sha,$(ECO_DIR)/stamps/source.sha $(ECO_SCRIPT),ECO_MIN_LAYER ECO_MAX_LAYER))
+$(eval $(call content_hash,$(ECO_DIR)/stamps/source.sha,$(ECO_PATCH) $(ROOT)/eco/apply.sh $(ROOT)/eco/design_paths.py,))
+$(eval $(call content_hash,$(ECO_DIR)/stamps/layout.sha,$(ECO_SCRIPT),ECO_MIN_LAYER ECO_MAX_LAYER))
 
 eco-source: $(ECO_SOURCE)/design.json
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/stamps/source.sha
 	rm -rf $(ECO_SOURCE)
 	$(ROOT)/eco/apply.sh $(ECO_SOURCE)
+	$(ROOT)/eco/design_paths.py $(ECO_SOURCE)
 
 # the patched top, with the tile and the memories as cells, as files.synth of the change
 ECO_TOP_RTL = $(subst $(ROOT)/,$(ECO_SOURCE)/,$(TOP_RTL))
