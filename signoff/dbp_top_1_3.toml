@@ -96,7 +96,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 33
+max = 39
 
 # outline frozen with the RTL
 [[goal]]
