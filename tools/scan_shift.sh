@@ -4,7 +4,9 @@ set -u
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ] || [ $# -gt 1 ]; then
   echo "usage: tools/scan_shift.sh [tile|top|all]"
   echo "shifts a pattern through every scan chain of the routed netlists in poppy"
-  echo "environment: BUILD, TILE_NETLIST, TOP_NETLIST, NUM_THREADS"
+  echo "environment: BUILD, TILE_NETLIST, TOP_NETLIST, NUM_THREADS, and for a metal-only change of the top USED_SPARES"
+  echo "(its spare cells, one a line, traced as chained registers) and BASE_TOP_NETLIST (the top it starts from, whose"
+  echo "chains must be as long, plus the used spare flops on them)"
   exit 0
 fi
 
@@ -12,6 +14,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build}")/scan_shift
 tile_netlist=$(realpath -m "${TILE_NETLIST:-$root/build/dbp_tile/results/6_final.v}")
 top_netlist=$(realpath -m "${TOP_NETLIST:-$root/build/dbp_top/results/6_final.v}")
+used_spares=${USED_SPARES:+$(realpath -m "$USED_SPARES")}
+base_top_netlist=${BASE_TOP_NETLIST:+$(realpath -m "$BASE_TOP_NETLIST")}
 threads=${NUM_THREADS:-4}
 if [ "$threads" -gt 4 ]; then
   threads=4
@@ -32,6 +36,7 @@ fi
 failed=0
 for level in $levels; do
   work=$build/$level
+  trace_arguments=()
   rm -rf "$work"
   mkdir -p "$work"
   if [ "$level" = "dbp_tile" ]; then
@@ -42,6 +47,12 @@ for level in $levels; do
     netlists=("$tile_netlist" "$top_netlist")
     defines=(+define+SCAN_TOP)
     chains=17
+    if [ -n "$used_spares" ]; then
+      trace_arguments+=(--used-spares "$used_spares")
+    fi
+    if [ -n "$base_top_netlist" ]; then
+      trace_arguments+=(--base-netlist "$tile_netlist" --base-netlist "$base_top_netlist")
+    fi
   fi
 
   missing=0
@@ -61,7 +72,6 @@ for level in $levels; do
 
   # chains traced in the netlists
   start=$(date +%s.%N)
-  trace_arguments=()
   for netlist in "${netlists[@]}"; do
     trace_arguments+=(--netlist "$netlist")
   done
