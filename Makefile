@@ -18,7 +18,7 @@ ci:
 
 ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
     equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \
-    check-cells check-spares
+    check-cells check-spares eco-routed
 
 include $(ROOT)/tools/tools.mk
 
@@ -152,6 +152,11 @@ clean-tile:
 -include flow/dbp_top/top.mk
 -include eco/eco.mk
 
+# the release's top
+# Release 1.3's top is its metal-only change on release 1.2's routed top, so the hand-off, the hand-off checks and the
+# project's own checks of the routed top read the change's layout, and the tile's are release 1.2's.
+RELEASE_TOP_RESULTS = $(ECO_RESULTS)
+
 # hand-off views
 # The tile goes to integration as its GDS, LEF and a Liberty view for each corner, and the top as its GDS. Both levels
 # add the routed netlist, its parasitics at the flow's extraction and the constraints of each mode, and the
@@ -169,9 +174,9 @@ handoff: $(TILE_DIR)/abstract/dbp_tile.lef $(TOP_DIR)/reports/6_final_timing.txt
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/dbp_tile/dbp_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/dbp_tile/dbp_tile.spef
 	cp $(ROOT)/constraints/dbp_tile_func.sdc $(ROOT)/constraints/dbp_tile_shift.sdc $(HANDOFF)/dbp_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dbp_top/dbp_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dbp_top/dbp_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dbp_top/dbp_top.spef
+	cp $(RELEASE_TOP_RESULTS)/6_final.gds $(HANDOFF)/dbp_top/dbp_top.gds
+	cp $(RELEASE_TOP_RESULTS)/6_final.v $(HANDOFF)/dbp_top/dbp_top.v
+	cp $(RELEASE_TOP_RESULTS)/6_final.spef $(HANDOFF)/dbp_top/dbp_top.spef
 	cp $(ROOT)/constraints/dbp_top_func.sdc $(ROOT)/constraints/dbp_top_shift.sdc $(HANDOFF)/dbp_top/
 	cp $(FLAT_DIR)/flat_timing.txt $(FLAT_DIR)/hard_paths.txt $(FLAT_DIR)/hard_paths_summary.rst $(HANDOFF)/
 	mkdir -p $(HANDOFF)/sdc
@@ -194,8 +199,8 @@ ASAP7_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # $(call liberty_session,CORNER) times the top on the tile's Liberty view of the corner, and sets status on a failure
 liberty_session = echo "top on the tile's Liberty view, $(1) corner"; env ABSTRACT_CORNER=$(1) \
-    ABSTRACT_LIBS='$(FLAT_LIBS_$(1)) $(HANDOFF_VIEWS)/dbp_tile_$(1).lib' TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
-    TOP_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/constraints/dbp_top_func.sdc \
+    ABSTRACT_LIBS='$(FLAT_LIBS_$(1)) $(HANDOFF_VIEWS)/dbp_tile_$(1).lib' TOP_NETLIST=$(RELEASE_TOP_RESULTS)/6_final.v \
+    TOP_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(ROOT)/constraints/dbp_top_func.sdc \
     TILE_PIN_SLACK=$(HANDOFF_CHECK_DIR)/$(1)_pins.txt \
     $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(ROOT)/scripts/abstract_timing.tcl \
     > $(HANDOFF_CHECK_DIR)/$(1)_liberty.log 2>&1 \
@@ -245,6 +250,9 @@ HANDOFF_LEFS_dbp_top = $(SYNTH_LEFS) $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(A
 # with the case analysis of both SDCs left out.
 HANDOFF_SDC_CHECKS = $(HANDOFF_SDC_TABLES) $(addsuffix _free,$(filter %_shift_slow %_shift_fast,$(HANDOFF_SDC_TABLES)))
 
+RESULTS_dbp_tile = $(TILE_RESULTS)
+RESULTS_dbp_top = $(RELEASE_TOP_RESULTS)
+
 # $(call handoff_sdc_rules,LEVEL,MODE,CORNER) writes LEVEL_MODE_CORNER.sdc
 define handoff_sdc_rules
 $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: FORCE
@@ -252,7 +260,7 @@ $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: FORCE
 	@rm -f $$@
 	@echo "hand-off SDC, $(1), $(2) mode, $(3) corner"
 	@env HANDOFF_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' HANDOFF_LEFS='$$(HANDOFF_LEFS_$(1))' \
-	    HANDOFF_NETLIST=$(BUILD)/$(1)/results/6_final.v HANDOFF_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    HANDOFF_NETLIST=$(RESULTS_$(1))/6_final.v HANDOFF_SPEF=$(RESULTS_$(1))/6_final.spef \
 	    HANDOFF_DESIGN=$(1) HANDOFF_SDC=$(ROOT)/constraints/$(1)_$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_OUTPUT=$$@ \
 	    openroad -exit -no_splash -threads 1 $(ROOT)/scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 \
 	    || { echo "FAIL no hand-off SDC $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
@@ -266,7 +274,7 @@ $(HANDOFF_SDC_DIR)/check/$(4).project.txt: FORCE
 	@rm -f $$@
 	@echo "slack, $(4), project SDC"
 	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_LEFS='$$(HANDOFF_LEFS_$(1))' SLACK_CASES=$(5) \
-	    SLACK_NETLIST=$(BUILD)/$(1)/results/6_final.v SLACK_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    SLACK_NETLIST=$(RESULTS_$(1))/6_final.v SLACK_SPEF=$(RESULTS_$(1))/6_final.spef \
 	    SLACK_DESIGN=$(1) SLACK_SDC=$(ROOT)/constraints/$(1)_$(2).sdc SLACK_REPORT=$$@ \
 	    openroad -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
 	    || { echo "FAIL no slack from $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
@@ -276,7 +284,7 @@ $(HANDOFF_SDC_DIR)/check/$(4).handoff.txt: FORCE
 	@rm -f $$@
 	@echo "slack, $(4), hand-off SDC"
 	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_PLAIN=1 SLACK_CASES=$(5) \
-	    SLACK_NETLIST=$(BUILD)/$(1)/results/6_final.v SLACK_SPEF=$(BUILD)/$(1)/results/6_final.spef \
+	    SLACK_NETLIST=$(RESULTS_$(1))/6_final.v SLACK_SPEF=$(RESULTS_$(1))/6_final.spef \
 	    SLACK_DESIGN=$(1) SLACK_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc SLACK_REPORT=$$@ \
 	    sta -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
 	    || { echo "FAIL no slack from $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
@@ -305,17 +313,18 @@ handoff-sdc-check:
 # sign-off of every level from a clean checkout
 # Each level is built to GDS, then judged by the sign-off command, the tile first since the top's levels check
 # reads its verdict, and by the project's own checks. Every step runs, and the target fails if any failed.
+# The top is release 1.3's change, signed off by its own configuration, on release 1.2's rebuilt base.
 SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-cells check-spares flat-timing handoff-check handoff-sdc-check \
-    scan-shift four-state check-base
+    scan-shift four-state check-base eco-masks eco-checks
 signoff:
-	$(MAKE) --no-print-directory tile top handoff
+	$(MAKE) --no-print-directory tile top eco-synth eco-layout handoff
 	$(MAKE) --no-print-directory -k signoff-steps
 
 .PHONY: signoff-steps signoff-levels
 signoff-steps: signoff-levels $(SIGNOFF_CHECKS)
 signoff-levels:
 	cd $(ROOT) && { signoff run signoff/dbp_tile.toml -j 6; tile=$$?; \
-	    signoff run signoff/dbp_top.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
+	    signoff run signoff/dbp_top_1_3.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
 
 # pictures for the README and the run records, from the placed and the routed top
 .PHONY: pictures
@@ -361,7 +370,7 @@ FLAT_TABLES = slow_func slow_shift fast_func fast_shift
 
 # $(call flat_session,CORNER,MODE) writes FLAT_DIR/CORNER_MODE.txt and its log, and sets status on a failure
 flat_session = echo "flat timing, $(1) corner, $(2) mode"; env FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS='$(FLAT_LIBS_$(1))' \
-    TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+    TOP_NETLIST=$(RELEASE_TOP_RESULTS)/6_final.v TOP_SPEF=$(RELEASE_TOP_RESULTS)/6_final.spef \
     TILE_NETLIST=$(TILE_RESULTS)/6_final.v TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
     FLAT_SDC=$(ROOT)/constraints/dbp_top_$(2).sdc FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
     FLAT_PATHS=$(if $(filter func,$(2)),$(FLAT_DIR)/$(1)_paths.txt) FLAT_PINS=$(if $(filter func,$(2)),$(FLAT_DIR)/$(1)_pins.txt) \
@@ -372,7 +381,7 @@ flat_session = echo "flat timing, $(1) corner, $(2) mode"; env FLAT_CORNER=$(1) 
     || status=1
 
 # The tables go to FLAT_DIR/flat_timing.txt. A session that ended without its table shows the end of its log.
-flat-timing: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
+flat-timing: $(RELEASE_TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/flat_timing.txt $(foreach table,$(FLAT_TABLES),$(FLAT_DIR)/$(table).txt $(FLAT_DIR)/$(table).log) \
 	    $(foreach corner,slow fast,$(FLAT_DIR)/$(corner)_paths.txt $(FLAT_DIR)/$(corner)_pins.txt) \
@@ -390,15 +399,15 @@ flat-timing: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	cat $(FLAT_DIR)/flat_timing.txt; \
 	$(ROOT)/scripts/merge_hard_paths --slow $(FLAT_DIR)/slow_paths.txt --fast $(FLAT_DIR)/fast_paths.txt \
 	    --output $(FLAT_DIR)/hard_paths.txt --summary $(FLAT_DIR)/hard_paths_summary.rst \
-	    --routed $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	    --routed $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(RELEASE_TOP_RESULTS)/6_final.v $(RELEASE_TOP_RESULTS)/6_final.spef \
 	    || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL flat timing and skew, tables in $(FLAT_DIR)/flat_timing.txt"; fi; \
 	exit $$status
 
 # threshold flavours of the routed levels and of the whole block
 .PHONY: check-cells
-check-cells: $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
-	$(ROOT)/scripts/check_cells $(TILE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+check-cells: $(TILE_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.def
+	$(ROOT)/scripts/check_cells $(TILE_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.def
 
 # spare cells of the routed levels
 # Both levels are checked against their insertion's placement record, and the second runs when the first fails.

@@ -3,7 +3,7 @@
 # into ECO_DIR/source and applies eco/release-1.3.patch there, eco-synth synthesizes the patched top for the
 # equivalence check, and eco-layout checks both routed DEFs against runs/base.sha256 and then runs the change on the
 # top's routed database, into ECO_DIR/dbp_top. The tile is release 1.2's.
-.PHONY: eco-source eco-synth eco-layout eco-signoff eco-function
+.PHONY: eco-source eco-synth eco-layout
 ECO_DIR = $(BUILD)/release_1_3
 ECO_SOURCE = $(ECO_DIR)/source
 ECO_TOP_DIR = $(ECO_DIR)/dbp_top
@@ -49,3 +49,63 @@ $(ECO_RESULTS)/6_final.def: $(ECO_DIR)/stamps/layout.sha $(TOP_RESULTS)/6_final.
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
+
+# project checks on the changed top
+# The checks of the base run on the changed top, each into ECO_CHECK_DIR. The spare cells that the change wires in
+# are the instances of the wiring table in eco/release-1.3.tcl, listed in used_spares.txt. The spare check then holds
+# them off every tie and the other spares on theirs, against release 1.2's placement record, since the change moves
+# no cell. The chain trace and the floorplan check take a used spare flop as a chained register, and the trace holds
+# each chain to its length in release 1.2 plus the used spare flops on it. The scan shift and four-state runs
+# simulate the netlists of the last eco-layout run, with the tile's, and the four-state run takes the patched
+# sources and bench.
+.PHONY: eco-checks eco-scan-shift eco-four-state eco-check-spares eco-check-floorplan
+ECO_CHECK_DIR ?= $(ECO_DIR)/checks
+ECO_USED_SPARES = $(ECO_CHECK_DIR)/used_spares.txt
+
+eco-checks: eco-scan-shift eco-four-state eco-check-spares eco-check-floorplan
+
+# Every line of the wiring table is an instance, a pin and a net.
+$(ECO_USED_SPARES): $(ECO_SCRIPT)
+	mkdir -p $(@D)
+	awk '/^set wiring \{/ { inside = 1; next } inside && /^\}/ { inside = 0 } inside && NF { \
+	    if (NF != 3 || $$1 !~ /^spare_/) { print "FAIL unparsed wiring line: " $$0 > "/dev/stderr"; bad = 1 } \
+	    else print $$1 } END { exit bad }' $(ECO_SCRIPT) > $@.new || { rm -f $@.new; exit 1; }
+	test -s $@.new || { echo "FAIL no wiring table in $(ECO_SCRIPT)"; rm -f $@.new; exit 1; }
+	sort -u -o $@ $@.new
+	rm -f $@.new
+
+eco-scan-shift: $(ECO_USED_SPARES)
+	BUILD=$(ECO_CHECK_DIR) TILE_NETLIST=$(TILE_RESULTS)/6_final.v TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    USED_SPARES=$(ECO_USED_SPARES) BASE_TOP_NETLIST=$(TOP_RESULTS)/6_final.v NUM_THREADS=4 \
+	    $(ROOT)/tools/scan_shift.sh top
+
+eco-four-state:
+	BUILD=$(ECO_CHECK_DIR) SOURCE_ROOT=$(ECO_SOURCE) FOUR_STATE_TB=$(ECO_SOURCE)/tests/dbp_four_state_tb.sv \
+	    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TOP_NETLIST=$(ECO_RESULTS)/6_final.v NUM_THREADS=4 \
+	    $(ROOT)/tools/four_state.sh all
+
+eco-check-spares: $(ECO_RESULTS)/6_final.def $(ECO_USED_SPARES)
+	$(ROOT)/scripts/check_spares $(ECO_RESULTS)/6_final.def $(TOP_RESULTS)/spare_cells.txt \
+	    $(ROOT)/flow/common/spares.mk $(ASAP7_CELL_LEFS) $(TILE_ABSTRACT)/dbp_tile.lef --used $(ECO_USED_SPARES)
+
+eco-check-floorplan: $(ECO_RESULTS)/6_final.def $(ECO_USED_SPARES)
+	env TILE_ABSTRACT=$(TILE_ABSTRACT) $(ROOT)/scripts/check_floorplan $(ECO_RESULTS)/6_final.def $(TOP_CONFIG) \
+	    $(ROOT)/flow/dbp_top/targets.tcl $(ECO_USED_SPARES)
+
+# masks and the sign-off's checks of the change
+# eco-masks names the masks on which the change's top differs from release 1.2's, and fails if any lies outside the
+# change's layers, M2 to M4 and the vias between them, or if none differs. eco-routed runs the sign-off's logic, frozen
+# and layout checks on the change, and eco-function its bench, coverage and mutants.
+ECO_MASKS = M2 V1 V2 M3 V3 M4
+.PHONY: eco-masks eco-routed eco-function
+eco-masks: $(ECO_RESULTS)/6_final.def
+	$(PYTHON_EXE) $(ROOT)/scripts/mask_diff $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	    --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allowed $(ECO_MASKS)
+
+eco-routed: $(ECO_RESULTS)/6_final.def $(ECO_DIR)/synth/dbp_top.v
+	cd $(ROOT) && signoff run signoff/dbp_top_1_3.toml --only equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,sdc,constrained,slack \
+	    -j $(NUM_THREADS) --out $(BUILD)/signoff/eco_routed
+
+eco-function: $(ECO_SOURCE)/design.json
+	cd $(ROOT) && signoff run signoff/dbp_top_1_3.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/eco_function

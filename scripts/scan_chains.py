@@ -175,7 +175,7 @@ class Nets:
             self.parent[first] = second
 
 
-def trace_module(module, modules, traced):
+def trace_module(module, modules, traced, used=frozenset()):
     nets = Nets(module)
     loads = {}
     for index, (master, name, pins) in enumerate(module.instances):
@@ -217,9 +217,15 @@ def trace_module(module, modules, traced):
     visited = {}
     flops = []
     spares = []
+    used_flops = 0
     for index, (master, name, _) in enumerate(module.instances):
         if master.startswith(SCAN_FLOPS):
-            (spares if name.lstrip("\\").startswith("spare_") else flops).append(index)
+            plain_name = name.lstrip("\\")
+            if plain_name.startswith("spare_") and plain_name not in used:
+                spares.append(index)
+            else:
+                flops.append(index)
+                used_flops += plain_name in used
 
     # spare flops, tied and open
     ports = {nets.find(bit) for direction in DIRECTIONS for bit in module.port_bits(direction)}
@@ -252,6 +258,7 @@ def trace_module(module, modules, traced):
         net = start
         length = 0
         inversions = 0
+        added = 0
         blocks = []
         last = "its scan input"
         while True:
@@ -264,7 +271,7 @@ def trace_module(module, modules, traced):
             inversions += parity
             if kind == "port":
                 if target == f"scan_out[{chain}]":
-                    chains[chain] = (length, inversions % 2, blocks)
+                    chains[chain] = (length, inversions % 2, blocks, added)
                 else:
                     problems.append(f"chain {chain}: ends on {target}")
                 break
@@ -281,6 +288,7 @@ def trace_module(module, modules, traced):
                 visited[target] = chain
                 last = name
                 length += 1
+                added += name.lstrip("\\") in used
                 inversions += 1
                 net = pins["QN"][0]
                 continue
@@ -297,11 +305,55 @@ def trace_module(module, modules, traced):
             last = f"{name}/{port}"
             length += inner[0]
             inversions += inner[1]
+            added += inner[3]
             net = pins["scan_out"][outputs_of_block.index(port)]
     missed = [module.instances[index][1] for index in flops if index not in visited]
     if missed:
         problems.append(f"{len(missed)} of {len(flops)} scan flops of {module.name} are on no chain, first {missed[0]}")
-    return chains, problems, len(flops), len(spares)
+    return chains, problems, len(flops), len(spares), used_flops
+
+
+def read_modules(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as netlist:
+            modules.update(Parser(netlist.read(), path).modules())
+    return modules
+
+
+# lower levels first, so that a chain through a block takes the block's own chain
+def trace_all(modules, top, used):
+    traced = {}
+    problems = []
+    lines = []
+    found_used = set()
+    order = [name for name in modules if name != top] + [top]
+    for name in order:
+        module = modules[name]
+        if "scan_in" not in module.ports:
+            continue
+        chains, module_problems, flop_count, spare_count, used_flops = trace_module(module, modules, traced, used)
+        traced[name] = {index: chain for index, chain in chains.items() if chain is not None}
+        problems.extend(f"{name}: {problem}" for problem in module_problems)
+        if used:
+            found_used.update(instance.lstrip("\\") for _, instance, _ in module.instances)
+            lines.append(f"{name}: {flop_count} scan flops ({used_flops} of them used spares), {len(chains)} chains, "
+                         f"{spare_count} spare flops apart")
+        else:
+            lines.append(f"{name}: {flop_count} scan flops, {len(chains)} chains, {spare_count} spare flops apart")
+        for index in sorted(chains):
+            chain = chains[index]
+            if chain is None:
+                lines.append(f"  chain {index:2}: not traced")
+                continue
+            through = "".join(f", then {block} chain {block_chain} ({inner} flops)"
+                              for block, block_chain, inner in chain[2])
+            own = chain[0] - sum(inner for _, _, inner in chain[2])
+            lines.append(f"  chain {index:2}: {chain[0]:5} flops ({own} here{through}), "
+                         f"{'inverting' if chain[1] else 'not inverting'}")
+    for name in sorted(used - found_used):
+        problems.append(f"used spare {name} is in none of the traced modules")
+    return traced, problems, lines
 
 
 def main():
@@ -311,42 +363,40 @@ def main():
     parser.add_argument("--header", required=True, help="SystemVerilog include with the chain figures")
     parser.add_argument("--chains", type=int, required=True, help="number of chains the level must have")
     parser.add_argument("--pattern-bits", type=int, default=256, help="bits compared behind the longest chain")
+    parser.add_argument("--used-spares", help="file naming the spare cells that a change uses, one a line; "
+                        "their flops are traced as chained registers")
+    parser.add_argument("--base-netlist", action="append", default=[],
+                        help="netlist file of the layout that the change starts from, lower levels too; each chain "
+                        "must then be as long as there, plus the used spare flops on it")
     arguments = parser.parse_args()
 
-    modules = {}
+    used = set()
+    if arguments.used_spares:
+        try:
+            with open(arguments.used_spares) as listing:
+                used = {line.strip() for line in listing if line.strip()}
+        except OSError as error:
+            print(f"used spares not read: {error}")
+            return 1
+        others = sorted(name for name in used if not name.startswith("spare_"))
+        if not used or others:
+            print(f"{arguments.used_spares}: " + (f"{others[0]} is no spare cell" if others else "names no spare cell"))
+            return 1
+
     try:
-        for path in arguments.netlist:
-            with open(path) as netlist:
-                modules.update(Parser(netlist.read(), path).modules())
+        modules = read_modules(arguments.netlist)
+        base_modules = read_modules(arguments.base_netlist)
     except (OSError, NetlistError) as error:
         print(f"netlist not read: {error}")
         return 1
-    if arguments.top not in modules:
-        print(f"module {arguments.top} is not in the netlists")
-        return 1
+    for names, role in ((modules, "netlists"), (base_modules, "base netlists")):
+        if arguments.top not in names and (names or role == "netlists"):
+            print(f"module {arguments.top} is not in the {role}")
+            return 1
 
-    # lower levels first, so that a chain through a block takes the block's own chain
-    traced = {}
-    problems = []
-    order = [name for name in modules if name != arguments.top] + [arguments.top]
-    for name in order:
-        module = modules[name]
-        if "scan_in" not in module.ports:
-            continue
-        chains, module_problems, flop_count, spare_count = trace_module(module, modules, traced)
-        traced[name] = {index: chain for index, chain in chains.items() if chain is not None}
-        problems.extend(f"{name}: {problem}" for problem in module_problems)
-        print(f"{name}: {flop_count} scan flops, {len(chains)} chains, {spare_count} spare flops apart")
-        for index in sorted(chains):
-            chain = chains[index]
-            if chain is None:
-                print(f"  chain {index:2}: not traced")
-                continue
-            through = "".join(f", then {block} chain {block_chain} ({inner} flops)"
-                              for block, block_chain, inner in chain[2])
-            own = chain[0] - sum(inner for _, _, inner in chain[2])
-            print(f"  chain {index:2}: {chain[0]:5} flops ({own} here{through}), "
-                  f"{'inverting' if chain[1] else 'not inverting'}")
+    traced, problems, lines = trace_all(modules, arguments.top, used)
+    for line in lines:
+        print(line)
 
     top = modules[arguments.top]
     count = len([bit for bit in top.port_bits("input") if re.fullmatch(r"scan_in\[\d+\]", bit)])
@@ -363,6 +413,27 @@ def main():
         header.write(f"localparam int CYCLES = {longest + arguments.pattern_bits};\n")
         header.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(map(str, lengths or [-1]))}}};\n")
         header.write(f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(map(str, inverts or [0]))}}};\n")
+
+    # against the base
+    if base_modules:
+        base_traced, base_problems, _ = trace_all(base_modules, arguments.top, set())
+        problems.extend(f"base: {problem}" for problem in base_problems)
+        base_chains = base_traced.get(arguments.top, {})
+        same = 0
+        for index in range(count):
+            if index not in chains or index not in base_chains:
+                problems.append(f"chain {index} is not traced in both layouts")
+                continue
+            length, base_length, added = chains[index][0], base_chains[index][0], chains[index][3]
+            if length != base_length + added:
+                problems.append(f"chain {index}: {length} flops, {base_length} in the base and {added} used spare "
+                                f"flop{'' if added == 1 else 's'} on it")
+            elif added:
+                print(f"chain {index:2}: {length} flops, {base_length} in the base and {added} used spare "
+                      f"flop{'' if added == 1 else 's'}")
+            else:
+                same += 1
+        print(f"{same} other chains as long as in the base")
 
     for problem in problems:
         print(f"problem: {problem}")
