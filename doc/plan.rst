@@ -911,43 +911,63 @@ result. The tile is not changed.
 
 The level is the buffer's 8-bit count ``level_q``, 0 to 128, so the test
 level >= 96 is level[7] | (level[6] & level[5]). The term level[7] is needed,
-since a full buffer (128) has level[6] and level[5] clear. The clear uses the
-decode of the overflow clear, a write to ``STATUS_CLEAR`` served under the
-synchronized request, and takes ``held_data[2]`` where the overflow clear
-takes ``held_data[1]``. In the layout, the flag is one spare scan
-flop and a few spare gates from the clusters beside the register port's core
-side. The flop joins the ``clk`` tree at a leaf buffer and an existing scan
-chain, which grows by one. The flop has only an inverted output, so the logic
-below takes the flag through an inverter.
+since a full buffer (128) has level[6] and level[5] clear. The clear is a
+served write to ``STATUS_CLEAR`` with ``held_data[2]`` set, where the overflow
+clear takes ``held_data[1]``.
+
+The change is built from spare cells in the layout of release 1.2, by the
+script eco/release-1.3.tcl, whose tables give every pin it wires. Synthesis
+kept no net for the served ``STATUS_CLEAR`` write alone, and positive
+``level[5]`` and ``level[7]`` only on nets routed above M4, so the logic
+takes the decode in two parts, the served write from its own terms and the
+levels from the flops' inverted outputs. Each existing net that the change
+wires is one whose release 1.2 wires lie on M2 to M4, chosen among the nets
+of equal function, so that only M2 to M4 and the vias V1 to V3 change. The
+spare flop has only an inverted output, which is what the read term and the
+hold term want.
 
 .. list-table::
    :header-rows: 1
 
    * - Function
      - Spare cells
-   * - flag register
-     - one scan flop
-   * - (level[6] & level[5]) | (flag & not clear)
-     - AO22
-   * - not clear, from the ``STATUS_CLEAR`` write decode and ``held_data[2]``
-     - NAND2
-   * - OR with level[7], AND with the synchronous reset
-     - two NOR2, INV
-   * - flag from the flop's inverted output
-     - INV
-   * - read data bit 2, the ``STATUS`` address decode and the flag, into the
-       bit's existing read term
-     - AO22
-   * - ``ID`` bit 1 takes the decode of address 0x00
-     - AO22
-   * - ``ID`` bit 0 drops it
-     - the gate input moved to a tie, or NOR2 and INV
+     - Cluster
+   * - address bits 7 to 4 clear and ``held_data[2]``, sent to the core side
+     - NAND2, INV
+     - spare_port_cfg0
+   * - served write, with ``STATUS_CLEAR``'s lower decode, gives the clear
+     - two NAND2, NOR2
+     - spare_port_core0
+   * - flag kept unless cleared, from the flop's inverted output
+     - NOR2
+     - spare_port_core1
+   * - level[5] and level[7] from the flops' inverted outputs
+     - two INV
+     - spare_port_core1
+   * - (level[6] & level[5]) | kept, then AND with the synchronous reset and
+       OR with level[7]
+     - two AO22
+     - spare_port_core1
+   * - flag register, clocked from a ``clk`` leaf net and stitched into the
+       chain ahead of ``staging_q[11]``
+     - scan flop
+     - spare_port_core1
+   * - read data bit 2 gains the ``STATUS`` decode with the flag, under the
+       read enable
+     - NOR2, AO22
+     - spare_port_core0
+   * - read data bit 1 gains the ``ID`` decode under the read enable
+     - NOR2, AO22
+     - spare_port_core0
+   * - read data bit 0 drops the ``ID`` decode: the AND4 input that took it
+       takes the net of its input A
+     - none
+     - none
 
-That is one flop, three AO22, one NAND2, two or three NOR2 and two or three
-inverters, which two of the clusters hold. The count assumes that the
-synthesized top carries the ``STATUS_CLEAR`` write decode, the address decodes
-of ``STATUS`` and ``ID`` and the read terms of bits 0 to 2 as nets of their
-own. Where synthesis has merged one of them into other logic, its decode takes
-more gates. The new paths start at ``level_q``, at the flag and at
-``held_data[2]``, which the register port's qualified crossing already covers,
-and end at the flag and at the read-data register at the spine center.
+That is one flop, three NAND2, four NOR2, three inverters and four AO22, 15
+of the 51 spare cells in the three clusters used, and one pin of an existing
+cell moved. The new paths start
+at ``level_q``, at the flag, at the request's synchronizer and at
+``held_address`` and ``held_data[2]``, which the register port's qualified
+crossing already covers, and end at the flag and at the read-data register
+beside the clusters.

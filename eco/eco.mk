@@ -109,3 +109,11 @@ eco-routed: $(ECO_RESULTS)/6_final.def $(ECO_DIR)/synth/dbp_top.v
 eco-function: $(ECO_SOURCE)/design.json
 	cd $(ROOT) && signoff run signoff/dbp_top_1_3.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/eco_function
+
+# picture of the change for the run records: the wires it adds and removes over the cells around them
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_USED_SPARES)
+	mkdir -p $(ROOT)/runs/pictures
+	$(PYTHON_EXE) $(ROOT)/scripts/change_picture.py $(TOP_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+	    $(ECO_RESULTS)/6_final.def $(ECO_USED_SPARES) $(ROOT)/runs/pictures/release_1_3_change.png \
+	    $(ASAP7_CELL_LEFS) $(TILE_ABSTRACT)/dbp_tile.lef
