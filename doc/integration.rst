@@ -1004,6 +1004,67 @@ Both digests matched on the build of release 1.2 (`Release 1.2
 folder, given as ``GDS_REFERENCE``, by an XOR of the layouts, never by their
 bytes.
 
+Registers
+=========
+
+The register port is the interface specification's, with the core's registers
+below. Release 1.3 changes ``ID`` and ``STATUS`` and adds a field to
+``STATUS_CLEAR``. The other registers read and write as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 7 67
+
+   * - Address
+     - Name
+     - Access
+     - Fields in release 1.3
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44425022 at two positions per tile (release 1.2: 0x44425021). The
+       revision field [3:0] is 2
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - [0] hold
+   * - 0x08
+     - ``STATUS``
+     - RO
+     - [0] profile_valid, [1] overflow (sticky), [2] level_high (sticky, new
+       in release 1.3), [15:8] buffer level (0 to 128), [22:16] selected
+       profile index
+   * - 0x0C
+     - ``STATUS_CLEAR``
+     - WO
+     - 1 to [1] clears overflow, 1 to [2] clears level_high (new in release
+       1.3)
+   * - 0x10 to 0x30
+     - profile staging, store access, selection and the active profile
+     - as in release 1.2
+     - see the interface specification
+
+``STATUS.level_high`` is set at every core edge at which the buffer level is
+96 or more of 128. A set and a clear at one edge leave it set, and a core
+reset clears it. With the feeder reading a vector in every cycle in which the
+buffer holds one, the level passes about 21 only while ``CONTROL.hold`` is
+set, so in a running chain the flag reports that the buffer filled under a
+hold. Software that reads the revision field can tell the releases apart.
+
+Release 1.3 change
+------------------
+
+Release 1.3 is release 1.2's layout with a change in metal alone. The tile is
+release 1.2's, with the same DEF digest and GDS. The top keeps every cell, its
+place and size, its pins and its outline, and 15 of its 323 spare cells are
+wired into the register port's core side: one scan flop for the flag and 14
+gates. The change routes 39 nets again on M2, M3 and M4, so the masks M2,
+V1, V2, M3, V3 and M4 differ from release 1.2 and every other mask is the
+same. Of the top's 17 scan chains, chain 3 is one flop longer (2,742 with the
+tile's flops), since the flag's flop is stitched into it. The hand-off views
+of the tile are unchanged. The top's GDS, netlist and parasitics are the
+changed top's.
+
 Timing
 ======
 
