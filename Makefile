@@ -11,14 +11,16 @@ all: tile top
 # flow part of the checks on every landing
 # Each level runs at full size as far as it goes: the tile through its abstract, then the top on that abstract. The
 # floorplan check and the early sign-off judge each placed level, the sign-off command's layout and slack checks
-# each routed one, and the equivalence proof each level's final netlist. The threshold shares close the run. A failed
-# step stops only what depends on it, so that one run shows every failure, and make ci fails if any step failed.
+# each routed one, and the equivalence proof each level's final netlist. The threshold shares close the run, and then
+# release 1.3's change is built on the routed top and judged: its bench, mutants and coverage on the patched sources,
+# and its logic, frozen and layout checks. A failed step stops only what depends on it, so that one run shows every
+# failure, and make ci fails if any step failed.
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
 ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
     equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \
-    check-cells check-spares eco-routed
+    check-cells check-spares eco-function eco-routed
 
 include $(ROOT)/tools/tools.mk
 
