@@ -903,11 +903,14 @@ eco/release-1.3.patch, one unified diff against the repository, and
 ``eco/apply.sh DIR`` copies the sources into DIR and applies it, or fails if
 any hunk does not apply exactly. With ``--base-rtl`` the copy keeps release
 1.2's RTL, to run the changed testbench on it. The patch changes
-dbp_top_port_core, the testbench and the run lists of tb/run_bench.sh and
-design.json. The testbench gains the run ``level_high`` and expects the flag
-wherever the ``overflow`` run and the model's overflow case fill the buffer.
-The model and the case files stay as they are, since the flag changes no
-result. The tile is not changed.
+dbp_top_port_core, the testbench and the four-state bench's ID value. The
+sign-off takes at most 12 bench runs, so the run list stays release 1.2's:
+the ``overflow`` run goes on to the flag's sequence once its own steps are
+done, and every run expects the flag wherever the buffer fills and ID
+revision 2 at its first read. ``eco/design_paths.py`` points the copy's
+design.json at the copy's files, since the sign-off reads those paths from
+the project's root. The model and the case files stay as they are, since the
+flag changes no result. The tile is not changed.
 
 The level is the buffer's 8-bit count ``level_q``, 0 to 128, so the test
 level >= 96 is level[7] | (level[6] & level[5]). The term level[7] is needed,

@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -73,7 +73,8 @@
-       "+test=cfg_reset +seed=9",
-       "+test=reset_offsets +seed=10",
-       "+test=saturation +seed=11",
--      "+test=host_order +seed=13"
-+      "+test=host_order +seed=13",
-+      "+test=level_high +seed=14"
-     ]
-   },
-   "spec": "doc/plan.rst",
 --- a/rtl/dbp_top_port_core.sv
 +++ b/rtl/dbp_top_port_core.sv
 @@ -44,7 +44,8 @@
@@ -81,7 +69,23 @@
  
    // input patterns
    localparam int PATTERN_EVERY = 0;
-@@ -685,7 +686,7 @@
+@@ -156,6 +157,7 @@
+ 
+   // edge counts and reset tracking
+   longint clk_edge = 0;
++  real clk_rise_time = 0.0;
+   longint cfg_edge = 0;
+   int edges_since_release = 0;
+   int cfg_edges_since_release = 0;
+@@ -321,6 +323,7 @@
+   // input monitor: what the core accepts
+   always @(posedge clk) begin
+     clk_edge++;
++    clk_rise_time = $realtime;
+     if (rst_n !== 1'b1)
+       edges_since_release = 0;
+     else if (edges_since_release < OPEN)
+@@ -685,7 +688,7 @@
      cfg_read_expect(ADDRESS_ACTIVE_DATA2, 32'(profile[PROFILE_BITS-1:64]), '1, {what, ", ACTIVE_DATA2"});
    endtask
  
@@ -90,7 +94,7 @@
      logic [31:0] expected;
      logic [31:0] mask;
      expected = '0;
-@@ -698,9 +699,9 @@
+@@ -698,9 +701,9 @@
        expected[STATUS_OVERFLOW] = overflow[0];
        mask[STATUS_OVERFLOW] = 1'b1;
      end
@@ -103,7 +107,7 @@
      end
      if (level >= 0) begin
        expected[15:8] = 8'(level);
-@@ -904,6 +905,7 @@
+@@ -904,6 +907,7 @@
        end
      join
      trail(STYLE_REALISTIC);
@@ -111,7 +115,7 @@
    endtask
  
    task automatic run_random_gaps();
-@@ -925,7 +927,7 @@
+@@ -925,7 +929,7 @@
          for (int i = 0; i < 6; i++) begin
            repeat (stimulus::range(100, 500)) @(posedge clk);
            select_profile(indices[stimulus::range(0, 3)]);
@@ -120,7 +124,7 @@
          end
        end
      join
-@@ -1000,17 +1002,17 @@
+@@ -1000,17 +1004,17 @@
      idle(4);
      if (dropped_vectors != extra)
        fail($sformatf("bench dropped %0d vectors, expected %0d", dropped_vectors, extra));
@@ -143,7 +147,7 @@
  
      // a clear while vectors are still dropped leaves the bit set
      fork
-@@ -1021,20 +1023,20 @@
+@@ -1021,20 +1025,20 @@
        end
      join
      idle(4);
@@ -168,7 +172,7 @@
  
      // Released while vectors keep arriving, the full buffer drops every vector written up to and in the
      // cycle of the first read. That read is found from the first result, which leaves a fixed number of
-@@ -1053,14 +1055,165 @@
+@@ -1053,12 +1057,266 @@
        end
      join
      checkpoint("after the release among arrivals");
@@ -182,8 +186,11 @@
      trail(STYLE_REALISTIC);
      if (dropped_vectors <= extra + 2)
        fail($sformatf("bench dropped only %0d vectors in all", dropped_vectors));
-   endtask
- 
++
++    // the level_high flag through holds below, at and above the threshold
++    exercise_level_high();
++  endtask
++
 +  // the feeder held while the empty buffer fills to count vectors
 +  task automatic fill_held(int count, int pattern);
 +    set_hold(1'b1);
@@ -236,13 +243,85 @@
 +      fail($sformatf("only %0d STATUS reads fell near the threshold", crossed));
 +  endtask
 +
++  // a vector a cycle until the one taken at stream_last_edge, leaving out stream_skip cycles when asked
++  longint stream_last_edge = -1;
++  int stream_skip = 0;
++
++  task automatic stream_steady();
++    forever begin
++      @(negedge clk);
++      if (stream_last_edge >= 0 && clk_edge >= stream_last_edge)
++        break;
++      if (stream_skip > 0) begin
++        stream_skip--;
++        in_valid = 1'b0;
++        in_data = stimulus::garbage();
++      end else begin
++        in_valid = 1'b1;
++        in_data = stimulus::vector(STYLE_REALISTIC);
++      end
++    end
++    in_valid = 1'b0;
++    in_data = stimulus::garbage();
++    stream_last_edge = -1;
++  endtask
++
++  // clk edges up to the cfg_clk edge that takes the request, leaving out one at the same instant, which the
++  // core's synchronizer samples before the request rises
++  task automatic wait_take(output longint take_edge);
++    wait (cfg_req === 1'b1);
++    @(posedge cfg_clk);
++    take_edge = clk_edge;
++    if (clk_rise_time == $realtime)
++      take_edge--;
++  endtask
++
++  // One access at the end of a stream that holds the level at 96, with the hold released. The stream ends
++  // with the vector taken one clk edge after the cfg_clk edge that takes the access, so the level falls
++  // from 96 at an edge close to the one at which the core serves it. Returns what a read returns.
++  task automatic access_at_fall(logic [7:0] address, bit write, logic [31:0] data, output logic [31:0] read_data);
++    logic [31:0] status;
++    longint take_edge;
++    int level;
++    set_hold(1'b1);
++    send_stream(LEVEL_HIGH - 6, STYLE_REALISTIC, PATTERN_EVERY);
++    fork
++      stream_steady();
++      begin
++        set_hold(1'b0);
++        cfg_read_register(ADDRESS_STATUS, status);
++        level = int'(status[15:8]);
++        if (level < LEVEL_HIGH || level >= BUFFER_DEPTH)
++          fail($sformatf("the release among arrivals left a level of %0d", level));
++        stream_skip = level - LEVEL_HIGH;
++        wait (stream_skip <= 0);
++        repeat (4) @(posedge clk);
++        check_status(1, 0, 1, LEVEL_HIGH, -1, "a vector a cycle at a level of 96");
++        repeat (PORT_FREE_EDGES + 1) @(posedge cfg_clk);
++        fork
++          if (write)
++            cfg_write_register(address, data);
++          else
++            cfg_read_register(address, read_data);
++          begin
++            wait_take(take_edge);
++            stream_last_edge = take_edge + 1;
++          end
++        join
++      end
++    join
++    idle(4);
++  endtask
++
 +  // STATUS[2] level_high, set at an edge at which the buffer holds 96 or more
-+  task automatic run_level_high();
++  task automatic exercise_level_high();
 +    int index;
 +    int count;
 +    int extra;
-+    minimum_vectors = 1200;
-+    start_run();
++    logic [31:0] data;
++    bit completed;
++    int level;
++    minimum_vectors += 1200;
 +    cfg_read_expect(ADDRESS_ID, POSITIONS_PER_TILE == 1 ? 32'h4442_5012 : 32'h4442_5022, '1, "ID of revision 2");
 +    index = stimulus::range(0, 127);
 +    write_profile(index, stimulus::profile(1'b0));
@@ -262,6 +341,12 @@
 +    check_status(1, 0, 1, LEVEL_HIGH, -1, "held at a level of 96");
 +    drain("after a peak of 96");
 +    check_status(1, 0, 1, 0, -1, "drained after a peak of 96");
++    cfg_write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
++    cfg_write_register(ADDRESS_CONTROL, 32'hFFFF_FFFE);
++    cfg_access(ADDRESS_STATUS_CLEAR, 1'b0, 32'hFFFF_FFFF, data, completed);
++    if (!completed || data !== 32'h0)
++      fail($sformatf("a read of STATUS_CLEAR with cfg_wdata high gave %h", data));
++    check_status(1, 0, 1, 0, -1, "after writes of bit 2 elsewhere and a read of STATUS_CLEAR");
 +    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h2);
 +    check_status(1, 0, 1, 0, -1, "after a clear of the overflow bit alone");
 +    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'hFFFF_FFFB);
@@ -296,6 +381,22 @@
 +    check_status(1, 0, 1, 0, -1, "drained after the full buffer");
 +    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h6);
 +    check_status(1, 0, 0, 0, -1, "after a clear of both bits");
++
++    // A clear served at the last edge at which the level is 96 meets the set of that edge and leaves the flag
++    // set. That edge is not seen at the pins, so a STATUS read at the same place in an equal fall gives the
++    // level at the edge that serves the access.
++    access_at_fall(ADDRESS_STATUS, 1'b0, '0, data);
++    level = int'(data[15:8]);
++    $display("INFO a STATUS read at the fall from 96 returned a level of %0d", level);
++    if (level > LEVEL_HIGH || level < LEVEL_HIGH - 4)
++      fail($sformatf("a STATUS read at the fall from 96 returned a level of %0d", level));
++    checkpoint("after a read at the fall");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
++    check_status(1, 0, 0, 0, -1, "before a clear at the fall");
++    access_at_fall(ADDRESS_STATUS_CLEAR, 1'b1, 32'h4, data);
++    checkpoint("after a clear at the fall");
++    check_status(1, 0, level >= LEVEL_HIGH, 0, -1, "after a clear at the fall");
++    cfg_write_register(ADDRESS_STATUS_CLEAR, 32'h4);
 +
 +    // STATUS read while the flag sets
 +    poll_threshold(LEVEL_HIGH + 12);
@@ -333,10 +434,14 @@
 +    trail(STYLE_REALISTIC);
 +  endtask
 +
++  task automatic run_level_high();
++    minimum_vectors = 0;
++    start_run();
++    exercise_level_high();
+   endtask
+ 
    task automatic run_profile_switch();
-     int indices[6];
-     profile_t profiles[6];
-@@ -1328,7 +1481,7 @@
+@@ -1328,7 +1586,7 @@
            check_status(0, 0, 0, -1, 0, "after a PROFILE_READ that follows the core reset");
            cfg_write_register(ADDRESS_PROFILE_DATA0, 32'h1234_5678);
            select_profile(trial == 1 ? first : second);
@@ -345,7 +450,7 @@
            repeat (100) @(posedge clk);
            traffic_stop = 1'b1;
          end
-@@ -2342,7 +2495,7 @@
+@@ -2342,7 +2600,7 @@
      for (int v = 0; v < first_dropped + dropped; v++)
        send(case_workload_in[v]);
      idle(4);
@@ -354,16 +459,16 @@
      set_hold(1'b0);
      for (int v = first_dropped + dropped; v < count; v++)
        send(case_workload_in[v]);
-@@ -2389,7 +2542,7 @@
+@@ -2389,7 +2647,7 @@
      case (test_name)
        "reset_offsets": watchdog_ns = 500000.0;
        "host_order": watchdog_ns = 200000.0;
 -      "empty_edge", "profile_switch", "cfg_reset", "core_reset": watchdog_ns = 50000.0;
-+      "empty_edge", "profile_switch", "cfg_reset", "core_reset", "level_high": watchdog_ns = 50000.0;
++      "empty_edge", "overflow", "profile_switch", "cfg_reset", "core_reset", "level_high": watchdog_ns = 50000.0;
        default: watchdog_ns = 30000.0;
      endcase
  
-@@ -2399,6 +2552,7 @@
+@@ -2399,6 +2657,7 @@
        "random_gaps": run_random_gaps();
        "empty_edge": run_empty_edge();
        "overflow": run_overflow();
@@ -371,13 +476,14 @@
        "profile_switch": run_profile_switch();
        "impulse": run_impulse();
        "core_reset": run_core_reset();
---- a/tb/run_bench.sh
-+++ b/tb/run_bench.sh
-@@ -25,6 +25,7 @@
-   "+test=reset_offsets +seed=10"
-   "+test=saturation +seed=11"
-   "+test=host_order +seed=13"
-+  "+test=level_high +seed=14"
- )
+--- a/tests/dbp_four_state_tb.sv
++++ b/tests/dbp_four_state_tb.sv
+@@ -8,7 +8,7 @@
+   // figures of the interface contract
+   localparam int ACTING_EDGES = 3;
+   localparam int IGNORED_EDGES = 4;
+-  localparam logic [31:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h1};
++  localparam logic [31:0] ID_VALUE = {8'h44, 8'h42, 8'h50, 4'(POSITIONS_PER_TILE), 4'h2};
  
- # The kit's behavioural clock gate is RVT only and the RTL uses the LVT cell, whose function is the same,
+   // register map
+   localparam logic [7:0] ADDRESS_ID = 8'h00;
