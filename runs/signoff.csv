@@ -28,3 +28,18 @@ dbp_top,setup_slack_ns,0.032329
 dbp_top,synth_cells,5619
 dbp_top,timed_endpoints,16930
 dbp_top,wire_length_um,456596
+dbp_top_1_3,bench_latency_cycles,23
+dbp_top_1_3,bench_throughput_msps,21601
+dbp_top_1_3,cell_area_um2,2094.62
+dbp_top_1_3,core_area_um2,89095.4
+dbp_top_1_3,die_area_um2,90108.1
+dbp_top_1_3,excepted_endpoints,648
+dbp_top_1_3,exceptions,22
+dbp_top_1_3,hold_slack_ns,0.014598
+dbp_top_1_3,max_delays_ns,0.7407
+dbp_top_1_3,period_ns,0.7407
+dbp_top_1_3,power_mw,267.193
+dbp_top_1_3,setup_slack_ns,0.030857
+dbp_top_1_3,synth_cells,5641
+dbp_top_1_3,timed_endpoints,16970
+dbp_top_1_3,wire_length_um,457137
