@@ -9,9 +9,8 @@ hazards. The fixed plan was then reviewed once more, which gave R9 to R12.
 The copy gates and SRAM clock gates of release 1.1 were reviewed in the same
 way before their RTL was written, which gave R13 to R19. The spare cells of
 release 1.2 and the metal-only change of release 1.3 were reviewed before
-either was built, which gave S1 to S3. S2 and S3 concern the spares and the
-base, and their rows follow. S1 concerns the change's function and joins the
-table with it.
+either was built, which gave S1 to S3. S1 concerns the change's function, S2
+and S3 the spares and the base.
 Every finding was accepted and fixed in the plan, and no requirement was
 eased. The last column names the testbench run or the flow run that shows the
 fix.
@@ -218,6 +217,27 @@ fix.
      - low
      - Each comparison covers every register bit of its group.
      - Equivalence proof of the tile and the ``core_reset`` run
+   * - S1
+     - The first function chosen for the change, a sticky underrun flag set
+       when the feeder has read a vector and then finds the buffer empty with
+       hold clear, is set by ordinary traffic. The block runs at 21.6 GS/s
+       against 21.25 GS/s of input, so the buffer runs dry about once in 62
+       cycles and the enable is high in 76% of the workload's cycles. The flag
+       would set again within about 62 cycles of every clear, and the
+       subcarrier-rate runs, which read ``STATUS`` and expect bit 2 clear,
+       would fail.
+     - high
+     - The change is a sticky level_high flag, set at an edge at which the
+       buffer level is 96 or more of 128, with the overflow flag's rules for
+       its clear and for a set and a clear at one edge. Running dry sets
+       nothing.
+     - The ``overflow`` run's flag sequence, in which a hold that peaks at
+       95 leaves the flag clear and one that reaches 96 sets it, only a write
+       of ``STATUS_CLEAR[2]`` clears it, a clear served at the last edge at 96
+       leaves it set, and a core reset clears it. The subcarrier-rate and gap
+       runs read it clear, and every run reads ID revision 2. The bench failed
+       on release 1.2's RTL in all 12 runs and passes on the patched RTL and,
+       in the gate-level runs, on the changed top's netlists (record 18)
    * - S2
      - Spare scan flops as first planned stopped the flow and broke the scan
        checks. A dont_touch flop stops the tree builder, both scan stitchers
