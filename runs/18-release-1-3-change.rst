@@ -7,8 +7,9 @@ routed top of release 1.2: ``ID`` revision 2 and the sticky
 ``STATUS.level_high`` flag. The RTL and bench edits are eco/release-1.3.patch,
 the layout change is the stage eco/release-1.3.tcl on the rebuilt base, and
 signoff/dbp_top_1_3.toml judges it. The figures of this record come from the
-build of commit 0698e96 in the project's folder, whose base DEFs match
-runs/base.sha256, unless a line says otherwise.
+build of commit 1ba0c88 in the project's folder, whose stage is that of
+commit bf6fe4f and whose base DEFs match runs/base.sha256, unless a line says
+otherwise.
 
 The stage
 =========

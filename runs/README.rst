@@ -426,3 +426,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - tile 23.04 mW, top 267.2 mW; DEFs as runs/base.sha256
+   * - `Release 1.3 change <18-release-1-3-change.rst>`__, metal-only change on release 1.2's top
+     - 1ba0c88
+     - the change's stage, its sign-off without the bench, own checks
+     - top +30.9 (sign-off); new paths +54.7; flat +0.8
+     - 0
+     - top +14.6 (sign-off); new paths +21.4; flat +8.2
+     - 0
+     - 0
+     - 0 cells added or moved, 39 nets rerouted, masks M2 to M4 and V1 to V3
