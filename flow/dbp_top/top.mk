@@ -30,13 +30,17 @@ TOP_SYNTH_LIBS := $(SYNTH_LIBS) $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_
     $(TILE_ABSTRACT)/dbp_tile_slow.lib
 TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
-$(eval $(call content_hash,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_top.tcl) $(wildcard $(TILE_ABSTRACT)/dbp_tile_slow.lib),TOP_SYNTH_LIBS TOP_DONT_USE SYNTH_EFFORT))
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(wildcard $(TILE_ABSTRACT)/dbp_tile.lef),PNR_DONT_USE))
+# The tile's views and GDS are inputs of the top's stages, listed whether or not they exist yet, so that a clean build
+# and the make that it calls later hash the same files and the top is built once.
+$(TILE_ABSTRACT)/dbp_tile_slow.lib: $(TILE_ABSTRACT)/dbp_tile.lef ;
+
+$(eval $(call content_hash,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_top.tcl) $(TILE_ABSTRACT)/dbp_tile_slow.lib,TOP_SYNTH_LIBS TOP_DONT_USE SYNTH_EFFORT))
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(TILE_ABSTRACT)/dbp_tile.lef,PNR_DONT_USE))
 $(eval $(call content_hash,$(TOP_STAMPS)/place.sha,$(TOP_STAMPS)/floorplan.sha $(addprefix $(ROOT)/flow/dbp_top/,scan_stitch.tcl place_repair.tcl),))
 $(eval $(call content_hash,$(TOP_STAMPS)/cts.sha,$(TOP_STAMPS)/place.sha $(addprefix $(ROOT)/flow/dbp_top/,clock_tree.tcl memory_clocks.tcl) $(ROOT)/flow/common/tile_insertion.tcl $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
 $(eval $(call content_hash,$(TOP_STAMPS)/route.sha,$(TOP_STAMPS)/cts.sha $(addprefix $(ROOT)/flow/dbp_top/,global_route.tcl route_repair.tcl),))
 $(eval $(call content_hash,$(TOP_STAMPS)/eco.sha,$(TOP_STAMPS)/route.sha $(ROUTE_ECO_SCRIPT),))
-$(eval $(call content_hash,$(TOP_STAMPS)/final.sha,$(TOP_STAMPS)/eco.sha $(ROOT)/flow/dbp_top/layer_rc.tcl $(wildcard $(TILE_GDS)),))
+$(eval $(call content_hash,$(TOP_STAMPS)/final.sha,$(TOP_STAMPS)/eco.sha $(ROOT)/flow/dbp_top/layer_rc.tcl $(TILE_GDS),))
 
 synth-top: $(BUILD)/synth/dbp_top.v
 $(BUILD)/synth/dbp_top.v: private SYNTH_LIBS := $(TOP_SYNTH_LIBS)
