@@ -110,6 +110,14 @@ eco-function: $(ECO_SOURCE)/design.json
 	cd $(ROOT) && signoff run signoff/dbp_top_1_3.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/eco_function
 
+# mutants of the flag and the ID
+# Sign-off's own draw of mutants touches none of the flag's logic, so eco/flag_mutants.sh runs the bench on a patched
+# copy with each of its mutants in turn, and fails if one passes every run.
+.PHONY: eco-flag-mutants
+eco-flag-mutants:
+	mkdir -p $(ECO_DIR)/flag_mutants
+	$(ROOT)/eco/flag_mutants.sh $(ECO_DIR)/flag_mutants
+
 # picture of the change for the run records: the wires it adds and removes over the cells around them
 .PHONY: eco-picture
 eco-picture: $(ECO_RESULTS)/6_final.def $(ECO_USED_SPARES)
