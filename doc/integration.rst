@@ -16,8 +16,11 @@ Each figure names the run record that made it. Release 1.2 lays out both
 levels again with clusters of spare cells, on the RTL, testbench,
 constraints, outlines and pin spans of release 1.1 (`Spare cells
 <../runs/16-spares.rst>`__), and its routed layouts are the base of every
-later metal-only change. The layout figures here are those of release 1.2
-(`Release 1.2 <../runs/17-release-1-2.rst>`__). Outlines, pin spans,
+later metal-only change. Release 1.3 changes the top in metal alone, as the
+Registers section says, and keeps the tile, the outlines, the pins and every
+cell. The layout figures here are those of release 1.2 (`Release 1.2
+<../runs/17-release-1-2.rst>`__) unless they name release 1.3 (`Release 1.3
+<../runs/19-release-1-3.rst>`__). Outlines, pin spans,
 constraints and budgets are the same in all releases. Figures that rest on
 the SRAMs' typical-only views are estimates and are marked so.
 

@@ -2,6 +2,137 @@
 Whelk-DBP release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 makes one functional change at the top in metal alone, on the
+routed layouts of release 1.2: the revision field of ``ID`` goes from 1 to 2,
+and ``STATUS[2]`` becomes the sticky level_high flag, set at an edge at which
+the buffer level is 96 or more of 128 and cleared by writing 1 to
+``STATUS_CLEAR[2]``. The tile is release 1.2's. The top keeps every cell, its
+place and size, its pins and its outline, and only the masks M2, V1, V2, M3,
+V3 and M4 change (`Release 1.3 change <../runs/18-release-1-3-change.rst>`__).
+Both levels end as release 1.2 did: the tile's verdict is SIGNOFF OPEN on its
+power goal alone and the top's is OPEN through the tile's, with the change's
+frozen check and goals passing (`Release 1.3 <../runs/19-release-1-3.rst>`__).
+
+What changed
+------------
+
+- Function. ``ID`` reads 0x44425022 at two positions per tile (0x44425012 at
+  one). ``STATUS.level_high`` is set at every core edge at which the level is
+  96 or more, a set and a clear at one edge leave it set, and a core reset
+  clears it. A buffer that runs dry sets nothing. The interface specification
+  gives every outcome, and the design review's S1 gives the reason for the
+  choice.
+- Sources. rtl/, tb/, the constraints and the scripts that build the base are
+  release 1.2's. eco/release-1.3.patch holds the RTL edit of
+  dbp_top_port_core, the bench's flag sequence in the ``overflow`` run and
+  the four-state bench's ID value, and ``make eco-source`` applies it to a
+  copy in the build folder, which ``make eco-synth`` synthesizes.
+- Layout. ``make eco-layout`` checks both routed DEFs against
+  runs/base.sha256 and runs eco/release-1.3.tcl on the top's routed database.
+  It wires 15 spare cells (a scan flop, three NAND2, four NOR2, three
+  inverters and four AO22) from the clusters ``spare_port_core0``,
+  ``spare_port_core1`` and ``spare_port_cfg0``, moves one input of an
+  existing AND4 to the net of its neighbouring input, joins the flag's flop to
+  the clock leaf net ``clknet_leaf_72_clk`` and to scan chain 3, and routes 39
+  nets again on M2 to M4 with every other net held in place. 308 spare cells
+  stay unused, 37 of them scan flops.
+- Sign-off. signoff/dbp_top_1_3.toml judges the changed top on the locked
+  limits, with the patched sources, files.synth from the patched RTL, a
+  [frozen] table against release 1.2's routed top (base layers, placement,
+  clock tree with the flag's one new sink excepted, ports, pins, pin order
+  and outline) and goals of no cell added, removed, moved or resized and at
+  most 39 nets rerouted.
+- Checks. The spare check, the floorplan check and the chain trace take the
+  used spares as wired cells and the flag's flop as a chained register, and
+  ``make eco-masks`` names the masks that differ from release 1.2.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 23 23
+
+   * - Figure
+     - Target
+     - Release 1.3
+     - Release 1.2
+   * - Cells added, removed, moved, resized
+     - 0
+     - 0, 0, 0, 0
+     - not a change
+   * - Nets rerouted
+     - those the change needs
+     - 39 (15 new, 20 existing, 4 ties)
+     - not a change
+   * - Masks that differ from release 1.2
+     - metal and via only
+     - M2, V1, V2, M3, V3, M4
+     - not a change
+   * - Spare cells used, top
+     - 
+     - 15 of 323
+     - none
+   * - Sign-off verdict, tile / top
+     - SIGNOFF PASS
+     - OPEN / OPEN, on the tile's power goal
+     - OPEN / OPEN
+   * - Setup at SS, top (sign-off)
+     - >= 0
+     - +30.9 ps
+     - +32.3 ps
+   * - Hold at FF, top (sign-off)
+     - >= 0
+     - +14.6 ps
+     - +14.6 ps
+   * - New paths, setup at SS / hold at FF
+     - >= 0
+     - +54.7 / +21.4 ps
+     - not present
+   * - Flat timing, setup at SS / hold at FF
+     - >= 0
+     - +0.8 / +8.2 ps
+     - +0.8 / +8.2 ps
+   * - Power, top (estimate)
+     - 274.1 mW
+     - 267.2 mW
+     - 267.2 mW
+   * - Static IR drop, top
+     - 2.0%
+     - 0.689% and 0.731% (estimate)
+     - 0.689% and 0.730%
+   * - Scan chain 3
+     - 
+     - 2,742 flops
+     - 2,741 flops
+   * - Mutants, top, all / control
+     - 85% / 70%
+     - 30 of 30 / 20 of 20 on the patched sources
+     - the same on release 1.2's
+
+Known limitations and open items
+--------------------------------
+
+- The flag reports holds rather than upstream bursts: the feeder reads a
+  vector in every cycle in which the buffer holds one, so the level passes
+  about 21 only while ``CONTROL.hold`` is set.
+- The bench's test of a clear given priority over a set at the same edge
+  needs the clear to land on the last edge at level 96. The pins do not show
+  the edge at which the core serves an access, so the bench takes a write to
+  be served as many edges after its request as a read, which this RTL does
+  and the interface specification does not promise. A clear at the first edge
+  below 96 is not tested.
+- Sign-off's mutant draw touches none of the flag's logic. ``make
+  eco-flag-mutants`` runs the bench against 13 mutants of the flag and the ID
+  value, and kills each (`Release 1.3 <../runs/19-release-1-3.rst>`__), but it
+  runs outside CI and ``make signoff``.
+- The DRC deck runs on windows that the command draws, and the router reports
+  no marker on the whole die.
+- Every limitation and open item of release 1.2 below still holds.
+
 Release 1.2
 ===========
 

@@ -242,8 +242,8 @@ flag's logic, so each mutant that the flag's tests aim at was written by hand
 in a scratch copy of the RTL. Clear priority over the set, ``serve``,
 ``held_write`` and the address compare of the clear each stuck at 1 were all
 caught by the overflow run. Mutants of the ID value, the reset and the flag's
-read bit were not simulated, and the ID, peak, clear and reset checks are
-expected to catch them.
+read bit were not simulated here. `Release 1.3 <19-release-1-3.rst>`__ runs
+them with the others as ``make eco-flag-mutants``.
 
 The clear-priority test needs the clear to land on the last edge at level 96.
 The pins do not show the edge at which the core serves an access, so the bench

@@ -435,3 +435,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - 0 cells added or moved, 39 nets rerouted, masks M2 to M4 and V1 to V3
+   * - `Release 1.3 <19-release-1-3.rst>`__, make signoff on a clean clone
+     - afc822b
+     - sign-off, tile and changed top, own checks, make handoff; flag mutants
+     - tile +5.1, top +30.9 (sign-off); flat +0.8
+     - 0
+     - tile +2.5, top +14.6 (sign-off); flat +8.2
+     - 0
+     - 0
+     - top 267.2 mW; 13 of 13 flag mutants killed
