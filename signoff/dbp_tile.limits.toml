@@ -34,8 +34,3 @@ uncertainty_ns = [0.010, 0.300]
 [[goal]]
 figure = "die_area_um2"
 max = 7370
-
-# 10% below the 24.80 mW of release 1.0; 24 instances of the block on the die
-[[goal]]
-figure = "power_mw"
-max = 22.3

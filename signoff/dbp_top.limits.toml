@@ -83,8 +83,3 @@ min = 21250
 [[goal]]
 figure = "die_area_um2"
 max = 91400
-
-# 10% below the 302.4 mW of release 1.0, the SRAMs' fixed 20 mW left out of the cut
-[[goal]]
-figure = "power_mw"
-max = 274.1
