@@ -406,6 +406,57 @@ flat-timing: $(RELEASE_TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	if [ $$status -ne 0 ]; then echo "FAIL flat timing and skew, tables in $(FLAT_DIR)/flat_timing.txt"; fi; \
 	exit $$status
 
+# one path in several timing contexts
+# The paths that runs/paths lists are reported in full at SS in functional mode, each list in its own context: the
+# tile alone (tile.txt) and the whole block flat (flat.txt), each with the flow's extraction and with sign-off's, and
+# the top on the tile's slow Liberty view (view.txt), with the top's extraction by the flow and by sign-off. Sign-off's
+# parasitics come from the last whole sign-off of each level, under PATHS_SIGNOFF_TILE and PATHS_SIGNOFF_TOP. The
+# sessions on sign-off's extraction also write the setup slack of every register of the tile, alone and in each tile
+# of the block, and two of them time every input of a gate on its own (tools/joint_inputs_off.tcl), as sign-off's
+# timer does; scripts/compare_endpoints sets the block against the tile alone in endpoints.txt. A session that can't
+# time a listed path fails the target. The reports go to PATHS_DIR.
+.PHONY: timing-paths
+PATHS_DIR = $(BUILD)/paths
+PATHS_LISTS = $(ROOT)/runs/paths
+PATHS_SIGNOFF_TILE ?= $(BUILD)/signoff/dbp_tile
+PATHS_SIGNOFF_TOP ?= $(BUILD)/signoff/dbp_top_1_3
+PATHS_VIEW ?= $(TILE_ABSTRACT)/dbp_tile_slow.lib
+PATHS_SINGLE = $(ROOT)/tools/joint_inputs_off.tcl
+PATHS_SESSIONS = tile_flow tile_signoff tile_signoff_single flat_flow flat_signoff flat_signoff_single view_flow \
+    view_signoff
+# SESSION = CONTEXT LIST SDC TILE_SPEF TOP_SPEF SETTINGS ENDPOINTS
+PATHS_tile_flow = tile tile.txt $(TILE_SDC) $(TILE_RESULTS)/6_final.spef - - -
+PATHS_tile_signoff = tile tile.txt $(TILE_SDC) $(PATHS_SIGNOFF_TILE)/parasitics/SS.spef - - yes
+PATHS_tile_signoff_single = tile tile.txt $(TILE_SDC) $(PATHS_SIGNOFF_TILE)/parasitics/SS.spef - $(PATHS_SINGLE) yes
+PATHS_flat_flow = flat flat.txt $(TOP_SDC) $(TILE_RESULTS)/6_final.spef $(RELEASE_TOP_RESULTS)/6_final.spef - -
+PATHS_flat_signoff = flat flat.txt $(TOP_SDC) $(PATHS_SIGNOFF_TILE)/parasitics/SS.spef \
+    $(PATHS_SIGNOFF_TOP)/parasitics/SS.spef - yes
+PATHS_flat_signoff_single = flat flat.txt $(TOP_SDC) $(PATHS_SIGNOFF_TILE)/parasitics/SS.spef \
+    $(PATHS_SIGNOFF_TOP)/parasitics/SS.spef $(PATHS_SINGLE) yes
+PATHS_view_flow = view view.txt $(TOP_SDC) - $(RELEASE_TOP_RESULTS)/6_final.spef - -
+PATHS_view_signoff = view view.txt $(TOP_SDC) - $(PATHS_SIGNOFF_TOP)/parasitics/SS.spef - -
+
+# $(call paths_session,SESSION) writes PATHS_DIR/SESSION.txt and its log, and sets status on a failure
+paths_session = echo "paths, $(1)"; set -- $(PATHS_$(1)); env PATHS_CONTEXT=$$1 PATHS_LIST=$(PATHS_LISTS)/$$2 \
+    PATHS_SDC=$$3 TILE_SPEF=$$4 TOP_SPEF=$$5 PATHS_SETTINGS=$$6 \
+    PATHS_ENDPOINTS=$$(test $$7 = yes && echo $(PATHS_DIR)/$(1).endpoints) \
+    PATHS_DELAY=max PATHS_REPORT=$(PATHS_DIR)/$(1).txt \
+    PATHS_LIBS='$(FLAT_LIBS_slow) $(if $(filter view%,$(1)),$(PATHS_VIEW))' \
+    TILE_NETLIST=$(TILE_RESULTS)/6_final.v TOP_NETLIST=$(RELEASE_TOP_RESULTS)/6_final.v \
+    $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(ROOT)/scripts/path_compare.tcl > $(PATHS_DIR)/$(1).log 2>&1 \
+    || { echo "FAIL no paths from $(1):"; grep -v '^read ' $(PATHS_DIR)/$(1).log | tail -n 5; status=1; }
+
+timing-paths: $(RELEASE_TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	@status=0; $(foreach session,$(PATHS_SESSIONS),$(call paths_session,$(session));) \
+	$(ROOT)/scripts/compare_endpoints "usual settings" $(PATHS_DIR)/tile_signoff.endpoints \
+	    $(PATHS_DIR)/flat_signoff.endpoints "each input on its own" $(PATHS_DIR)/tile_signoff_single.endpoints \
+	    $(PATHS_DIR)/flat_signoff_single.endpoints > $(PATHS_DIR)/endpoints.txt || status=1; \
+	cat $(PATHS_DIR)/endpoints.txt; \
+	if [ $$status -ne 0 ]; then echo "FAIL timing-paths, reports in $(PATHS_DIR)"; fi; \
+	exit $$status
+
 # threshold flavours of the routed levels and of the whole block
 .PHONY: check-cells
 check-cells: $(TILE_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.def
