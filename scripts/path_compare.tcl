@@ -5,7 +5,9 @@
 #   view  the top's routed netlist with the tiles as their Liberty view (in PATHS_LIBS), TOP_SPEF and the top's SDC
 # PATHS_LIST names a file with a path a line, "FROM THROUGH TO" for the worst path from FROM through THROUGH to TO,
 # with "-" for a part that the path need not name (at least one part is named). THROUGH may list
-# pins joined by commas, which the path passes in that order. Pins are written as the context names them. PATHS_DELAY is max (setup) or min (hold). Each path is
+# pins joined by commas, which the path passes in that order. Pins are written as the context names them. A fourth
+# field "slew=PS" is a trial: the path is reported a second time with that slew assigned at TO, rising and falling,
+# which stays assigned for the lines that follow. PATHS_DELAY is max (setup) or min (hold). Each path is
 # reported with the clock paths expanded, the slew, load and fanout of every stage and the wire delay at each input
 # pin. A path that the context does not time, or a pin that it does not have, fails the session.
 # PATHS_SETTINGS, if set, names a Tcl file of timer settings that is sourced after the constraints.
@@ -81,6 +83,15 @@ set count 0
 foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    set trial ""
+    set title $line
+    if {[llength $line] == 4} {
+        if {![regexp {^slew=([0-9.]+)$} [lindex $line 3] -> trial] || [lindex $line 2] eq "-"} {
+            error "PATHS_LIST: a fourth field is slew=PS, with TO named: $line"
+        }
+        set line [join [lrange $line 0 2] " "]
+        set title $line
+    }
     if {[llength $line] != 3 || $line eq "- - -"} {
         error "PATHS_LIST: not \"FROM THROUGH TO\": $line"
     }
@@ -102,12 +113,24 @@ foreach line $lines {
     if {![llength $path] || [get_property $path slack] eq ""} {
         error "no timed path for $line in the $context context"
     }
-    puts $report "\n## $line"
+    puts $report "\n## $title"
     puts $report [format "slack %.2f" [get_property $path slack]]
     with_output_to_variable text {
         report_checks {*}$options -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2
     }
     puts $report $text
+    if {$trial ne ""} {
+        set to_pin [lindex $options [expr {[lsearch -exact $options -to] + 1}]]
+        set_assigned_transition -rise $trial $to_pin
+        set_assigned_transition -fall $trial $to_pin
+        set path [find_timing_paths {*}$options]
+        puts $report "\n## trial: $title with a slew of $trial ps assigned at the end"
+        puts $report [format "slack %.2f" [get_property $path slack]]
+        with_output_to_variable text {
+            report_checks {*}$options -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2
+        }
+        puts $report $text
+    }
     incr count
 }
 close $report
