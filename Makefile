@@ -457,6 +457,36 @@ timing-paths: $(RELEASE_TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.def
 	if [ $$status -ne 0 ]; then echo "FAIL timing-paths, reports in $(PATHS_DIR)"; fi; \
 	exit $$status
 
+# input paths of a routed top
+# The worst path from every sample input of the top (in_valid, in_data) is timed on the tile's views with sign-off's
+# extraction, for setup at SS and for hold at FF, with the number of hold cells on it and the full report of the path
+# from in_data[371] (runs/paths/input.txt). INPUT_BUILD names the build folder of the top, and INPUT_SIGNOFF the folder
+# of a sign-off run of that top under it (route_top of make signoff-routed-top by default), so that another
+# release's build can be read. The reports go to INPUT_DIR/CORNER.txt and .ports.
+.PHONY: input-paths
+INPUT_BUILD ?= $(BUILD)
+INPUT_SIGNOFF ?= route_top
+INPUT_DIR ?= $(BUILD)/input_paths
+INPUT_slow = SS max $(FLAT_LIBS_slow)
+INPUT_fast = FF min $(FLAT_LIBS_fast)
+
+# $(call input_session,CORNER) writes INPUT_DIR/CORNER.txt and .ports, and sets status on a failure
+input_session = echo "input paths, $(1) corner"; set -- $(INPUT_$(1)); spef=$$1; delay=$$2; shift 2; \
+    env PATHS_CONTEXT=view PATHS_LIST=$(PATHS_LISTS)/input.txt PATHS_SDC=$(TOP_SDC) PATHS_DELAY=$$delay \
+    TOP_SPEF=$(INPUT_BUILD)/signoff/$(INPUT_SIGNOFF)/parasitics/$$spef.spef \
+    TOP_NETLIST=$(INPUT_BUILD)/dbp_top/results/6_final.v \
+    PATHS_LIBS="$$* $(INPUT_BUILD)/dbp_tile/abstract/dbp_tile_$(1).lib" PATHS_PORTS='in_valid in_data*' \
+    PATHS_REPORT=$(INPUT_DIR)/$(1).txt PATHS_PORTS_REPORT=$(INPUT_DIR)/$(1).ports \
+    $(PNR_EXE) -exit -no_splash -threads $(FLAT_THREADS) $(ROOT)/scripts/path_compare.tcl \
+    > $(INPUT_DIR)/$(1).log 2>&1 \
+    || { echo "FAIL no input paths at $(1):"; grep -v '^read ' $(INPUT_DIR)/$(1).log | tail -n 5; status=1; }
+
+input-paths:
+	rm -rf $(INPUT_DIR)
+	mkdir -p $(INPUT_DIR)
+	@status=0; $(foreach corner,slow fast,$(call input_session,$(corner));) \
+	for corner in slow fast; do tail -n 1 $(INPUT_DIR)/$$corner.ports; done; exit $$status
+
 # threshold flavours of the routed levels and of the whole block
 .PHONY: check-cells
 check-cells: $(TILE_RESULTS)/6_final.def $(RELEASE_TOP_RESULTS)/6_final.def

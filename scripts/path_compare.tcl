@@ -14,6 +14,9 @@
 # PATHS_ENDPOINTS, if set in the tile and flat contexts, names a file that gets the setup slack at the data pin of
 # every register of the tile, a line each, "TILE PIN SLACK" with TILE "-" for the tile alone and the tile instance
 # in the flat design.
+# PATHS_PORTS, if set, names input ports (patterns allowed); PATHS_PORTS_REPORT then gets, for each, the slack of the
+# worst path from it and the number of cells on that path whose names match PATHS_HOLD_CELLS (hold*), a line each,
+# "PORT SLACK CELLS ENDPOINT", and a closing summary line.
 foreach name {PATHS_CONTEXT PATHS_LIBS PATHS_SDC PATHS_LIST PATHS_DELAY PATHS_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "$name is not set"
@@ -170,6 +173,43 @@ if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
     }
     close $file
     puts "setup slack at $total register data pins in $::env(PATHS_ENDPOINTS)"
+}
+# the worst path from each named input port, with the hold cells on it
+if {[info exists ::env(PATHS_PORTS)] && $::env(PATHS_PORTS) ne ""} {
+    set pattern [expr {[info exists ::env(PATHS_HOLD_CELLS)] ? $::env(PATHS_HOLD_CELLS) : "hold*"}]
+    set ports [get_ports -quiet $::env(PATHS_PORTS)]
+    if {![llength $ports]} {
+        error "no port matches $::env(PATHS_PORTS)"
+    }
+    set file [open $::env(PATHS_PORTS_REPORT) w]
+    set slacks {}
+    set cells {}
+    foreach port $ports {
+        set path [find_timing_paths -from $port -path_delay $::env(PATHS_DELAY)]
+        if {![llength $path] || [get_property $path slack] eq ""} {
+            error "no timed path from [get_full_name $port]"
+        }
+        set holds 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            # a port has no instance
+            if {[catch {get_property $pin instance} instance] || [get_property $pin direction] ne "output"} continue
+            if {[string match $pattern [get_name $instance]]} {
+                incr holds
+            }
+        }
+        set slack [get_property $path slack]
+        lappend slacks $slack
+        lappend cells $holds
+        puts $file [format "%s %.2f %d %s" [get_full_name $port] $slack $holds [get_full_name [get_property $path endpoint]]]
+    }
+    set sorted [lsort -real $slacks]
+    set middle [lindex $sorted [expr {[llength $sorted] / 2}]]
+    puts $file [format "# %d ports, slack min %.2f median %.2f max %.2f ps, %s cells on the paths: %d in all, %.2f a path, at most %d" \
+        [llength $slacks] [lindex $sorted 0] $middle [lindex $sorted end] $pattern [tcl::mathop::+ {*}$cells] \
+        [expr {double([tcl::mathop::+ {*}$cells]) / [llength $cells]}] [tcl::mathfunc::max {*}$cells]]
+    close $file
+    puts "worst paths from [llength $slacks] ports in $::env(PATHS_PORTS_REPORT)"
 }
 puts "$count paths of the $context context in $::env(PATHS_REPORT)"
 exit 0
