@@ -18,7 +18,7 @@ all: tile top
 ci:
 	$(MAKE) --no-print-directory -k ci-steps
 
-ci-steps: check-model function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
+ci-steps: check-model flush-test function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
     equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \
     check-cells check-spares eco-function eco-routed
 
@@ -317,7 +317,7 @@ handoff-sdc-check:
 # reads its verdict, and by the project's own checks. Every step runs, and the target fails if any failed.
 # The top is release 1.3's change, signed off by its own configuration, on release 1.2's rebuilt base.
 SIGNOFF_CHECKS = check-floorplan check-floorplan-top check-cells check-spares flat-timing handoff-check handoff-sdc-check \
-    scan-shift four-state check-base eco-masks eco-checks
+    scan-shift four-state flush-test check-base eco-masks eco-checks
 signoff:
 	$(MAKE) --no-print-directory tile top eco-synth eco-layout handoff
 	$(MAKE) --no-print-directory -k signoff-steps
@@ -349,6 +349,14 @@ scan-shift:
 
 four-state:
 	BUILD=$(BUILD) NUM_THREADS=4 $(ROOT)/tools/four_state.sh all
+
+# flush after a core reset
+# tests/dbp_flush_tb.sv checks on the top's RTL that every feeder slice holds zero after each step without a read, while
+# the buffer's read data is stale after a core reset, and it must fail on a copy whose feeder slice 3 loads that data.
+# Sign-off's mutant draw for the changed top of release 1.4 left that mutant alive.
+.PHONY: flush-test
+flush-test:
+	BUILD=$(BUILD) NUM_THREADS=4 $(ROOT)/tools/flush_test.sh
 
 # flat timing and skew across the hierarchy
 # Each corner and mode is timed in a session of its own, on the routed netlists and parasitics of both levels. The
