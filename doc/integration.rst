@@ -174,6 +174,20 @@ tiles (``g_tile[7].u_tile/west_sample_out[59]`` to
 ``results_out`` pin. For hold at FF the fast view is up to 11.4 ps optimistic
 on the ``scan_out`` pins (``g_tile[4].u_tile/scan_out[0]``).
 
+The optimism on the links comes from the slew at the receiving tile's pin.
+In the block, tile 7's output buffer drives its pin wire, the top's wire and
+tile 0's pin wire as one net, and tile 0's first cell, a delay cell that hold
+repair chose as the port buffer, sees a slew of 119 ps. On the views, tile
+7's output is a table against a lumped load, and the top's wire alone carries
+its slew to 93 ps at tile 0's pin, where the setup table of the view reads it.
+That slew accounts for 4.9 of the 6.7 ps; the rest was not separated. A
+Liberty view can only take the slew that the top's timer finds at its pin, so
+the views can't bound flat timing on the links without a change of layout,
+and they stay as they are. On the links, which keep at least 146 ps of setup
+at SS in flat timing, an integrator who times on the views should allow 7 ps
+more, or time them flat (`Timing questions
+<../runs/20-timing-questions.rst>`__).
+
 Outline and pins
 ================
 
@@ -404,6 +418,9 @@ the 410.7 ps left inside for ``out_*`` and the 440.7 ps left inside for
 ``in_*`` add to more than one period. The link closes on the measured
 margins. In the top's sign-off the worst setup path at SS is an input path,
 and it met its budget by +32.3 ps (``in_data[371]`` to its input register).
+Release 1.1 had +172.5 ps on that path; hold repair put seven hold cells on it
+in release 1.2, against two, and the top's sample inputs keep at least 45.8 ps
+of hold at FF (`Timing questions <../runs/20-timing-questions.rst>`__).
 Every output path met its budget by at least +142.8 ps at SS, and the worst
 output hold slack was +44.9 ps at FF, at ``out_data[286]`` (`Release 1.2
 <../runs/17-release-1-2.rst>`__). An engine's ``out_*`` bits are therefore
@@ -1098,7 +1115,16 @@ modes.
      - `Release 1.2 <../runs/17-release-1-2.rst>`__
 
 The block's worst setup path in flat timing lies inside tile 1 and ends at
-``g_rotation[1].u_smooth.pair_product[1][23]``.
+``g_rotation[1].u_smooth.pair_product[1][23]``. It meets setup by +0.8 ps there, where
+the tile alone times it at +6.1 ps with the same extraction. Every stage of
+it times the same in both but its last gate, an XOR2, to which the flow's
+timer adds 5.2 ps for its two inputs switching together, in tile 1 of the
+block and not in the tile alone. Sign-off's timer has no such term; without
+it, no register of any tile is worse in the block than alone, and this path
+is at +8.9 ps flat (+8.9 ps in the tile's own sign-off). The term reaches 11.6
+ps on pins within 30 ps of failing, and the block added it at 8 register pins
+beyond the tile alone, by up to 5.3 ps (`Timing questions
+<../runs/20-timing-questions.rst>`__).
 
 The block can be timed in the chip in two ways. One takes the top's netlist,
 SPEF and resolved SDC with the tile's Liberty views, and the other both

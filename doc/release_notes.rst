@@ -2,6 +2,101 @@
 Whelk-DBP release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 changes no layout: the tile and the top are release 1.3's, on
+release 1.2's base. Its limits are the specification's locked limits, which
+no longer hold release 1.1's power goals, and it answers three timing
+questions of the hand-off from reports of its layouts (`Timing questions
+<../runs/20-timing-questions.rst>`__). On a clean clone of its sources both
+levels are SIGNOFF PASS, the tile and release 1.3's changed top, with every
+figure as release 1.3 gave it (`Release 1.4 <../runs/21-release-1-4.rst>`__).
+Sign-off's mutant draw for the changed top left one mutant alive, which the
+new flush check catches.
+
+What changed
+------------
+
+- Limits. signoff/dbp_tile.limits.toml and signoff/dbp_top.limits.toml are
+  the specification's, with no power goal. The power check keeps its mode,
+  corner and workload, so power is measured and recorded at every sign-off.
+- Pending list. The rows for the tile's power goal and for the two tops'
+  levels checks, under which nothing fails any more, are gone. Release 1.1's
+  power miss stays as a row of the project's own.
+- Reports. ``make timing-paths`` reports listed paths in the tile alone, in
+  the block flat and on the tile's slow view, with the flow's and sign-off's
+  extraction, and the setup slack of every register of the tile alone
+  against each tile of the block. ``make input-paths`` times the top's sample
+  inputs at SS and FF, in this or another release's build.
+- Releases. The README names each release by its commit, since a fresh
+  checkout may hold no tags.
+- Flush check. ``make flush-test``, in CI and ``make signoff``, checks on the
+  top's RTL that every feeder slice holds zero after each step without a read
+  in the flush after a core reset, while the buffer's read data is stale, and
+  that a copy whose slice 3 loads that data fails. Sign-off's mutant of that
+  kind survived the bench, whose results cannot show it.
+
+Release 1.1's power goal, a listed miss
+---------------------------------------
+
+Release 1.1's job set the tile a power goal of 22.3 mW on the bench's
+workload at TT, 10% below release 1.0's 24.80 mW. It was that job's target,
+not a limit of the specification. The tile came to 22.97 mW in release 1.1
+and to 23.04 mW in release 1.2, where the repairs before routing keep 8 ps of
+setup, after three levers on routed trials (copy gates -0.97 mW, threshold
+recovery -0.43 mW, hold cells -0.42 mW). The rest is the clock pins of 5,245
+scan flip-flops clocked in 76% of the cycles and the datapath's switching; the
+smaller clock buffers that would save about 0.6 mW miss setup by 6 to 9 ps on
+the send registers' output paths (`Power <../runs/14-power.rst>`__). The goal
+stays missed. The top met its goal of 274.1 mW (265.2 mW in release 1.1, an
+estimate). signoff/pending keeps the miss as a row of the project's own.
+
+Answers for the integrator
+--------------------------
+
+- The block's worst flat setup path, +0.8 ps in tile 1's smoothing against
+  +6.1 ps in the tile alone on the same extraction, is slower flat by the
+  flow timer's term for gate inputs that switch together, 5.2 ps on its last
+  XOR2, which the block switches on and the tile alone does not. Sign-off's
+  timer has no such term; without it no register of any tile is worse in the
+  block than alone. The block added the term at 8 register pins, by up to 5.3
+  ps.
+- The tile's slow view is 6.7 to 7.0 ps optimistic on the link from tile 7 to
+  tile 0 because the view's output table and the top's wire give tile 0's pin
+  a slew of 93 ps where the real net gives 119 ps at tile 0's first cell, a
+  delay cell; 4.9 ps of it come from that slew. The view can't bound flat
+  timing there without a layout change.
+- The top's setup fell from +55.3 to +32.3 ps because hold repair put seven
+  hold cells on the path from ``in_data[371]`` (two in release 1.1), 160 ps
+  of delay. All 513 sample inputs keep at least 45.8 ps of hold at FF in
+  release 1.2, against 12.7 ps in release 1.1.
+
+Open, each needing a new base
+-----------------------------
+
+- The tile's routed ECO and threshold recovery keep 6 ps of setup. To cover
+  the 5.3 ps that the block added through the joint-input term, they need 12
+  ps (ECO_SETUP_MARGIN, RECOVERY_SETUP_MARGIN); the term reaches 11.6 ps on
+  pins within 30 ps of failing, so flat timing stays the check of the tile in
+  the block.
+- The tile's link inputs need a port buffer of fixed size, BUFx2 or larger,
+  that hold repair does not swap for a delay cell, and the top a repeater
+  next to the receiving tile on the seam from tile 7 to tile 0, so that the
+  slow view bounds flat timing on the links; ``make handoff-check`` should
+  then compare each pin within its tolerance, not only each group's worst.
+- The top's sample inputs need their hold repaired against the routed clock,
+  or at global routing with a margin no larger than that stage's pessimism
+  against sign-off, and a routed ECO that takes out the hold cells they do
+  not need; about 48 ps of their setup would come back.
+- The tile's power goal of release 1.1, above.
+- Sign-off's mutant 17 of the changed top survives the bench: the bench's
+  ``core_reset`` run selects a profile only after traffic has run on through
+  the reset. ``make flush-test`` catches it outside sign-off; a bench run that
+  selects a profile before the first vector after a core reset would catch it
+  in sign-off's count, and waits for a change of the bench.
+- Every limitation and open item of release 1.3 below still holds.
+
 Release 1.3
 ===========
 

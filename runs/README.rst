@@ -444,3 +444,21 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - top 267.2 mW; 13 of 13 flag mutants killed
+   * - `Timing questions <20-timing-questions.rst>`__, paths read in three contexts, release 1.1 against 1.2
+     - 497ceab
+     - reports of the release's layouts and of a release 1.1 build
+     - flat +0.8 (+8.9 with each gate input on its own); view 6.7 to 7.0 optimistic on a link; input path +172.5 (1.1), +32.3 (1.2)
+     - 0
+     - input paths at FF: at least +12.7 (1.1), +45.8 (1.2)
+     - 0
+     - 0
+     - no layout made
+   * - `Release 1.4 <21-release-1-4.rst>`__, make signoff on a clean clone, the specification's limits
+     - 497ceab
+     - sign-off, tile and changed top, own checks, make handoff; flush check
+     - tile +5.1, top +30.9 (sign-off); flat +0.8
+     - 0
+     - tile +2.5, top +14.6 (sign-off); flat +8.2
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; tile 23.04 mW, top 267.2 mW
