@@ -176,8 +176,8 @@ on the ``scan_out`` pins (``g_tile[4].u_tile/scan_out[0]``).
 
 The optimism on the links comes from the slew at the receiving tile's pin.
 In the block, tile 7's output buffer drives its pin wire, the top's wire and
-tile 0's pin wire as one net, and tile 0's first cell, a delay cell that hold
-repair chose as the port buffer, sees a slew of 119 ps. On the views, tile
+tile 0's pin wire as one net, and tile 0's first cell, a delay cell in the
+place of the port buffer, sees a slew of 119 ps. On the views, tile
 7's output is a table against a lumped load, and the top's wire alone carries
 its slew to 93 ps at tile 0's pin, where the setup table of the view reads it.
 That slew accounts for 4.9 of the 6.7 ps; the rest was not separated. A

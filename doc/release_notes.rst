@@ -81,7 +81,7 @@ Open, each needing a new base
   pins within 30 ps of failing, so flat timing stays the check of the tile in
   the block.
 - The tile's link inputs need a port buffer of fixed size, BUFx2 or larger,
-  that hold repair does not swap for a delay cell, and the top a repeater
+  that repair does not swap for a delay cell, and the top a repeater
   next to the receiving tile on the seam from tile 7 to tile 0, so that the
   slow view bounds flat timing on the links; ``make handoff-check`` should
   then compare each pin within its tolerance, not only each group's worst.

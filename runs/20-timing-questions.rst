@@ -18,9 +18,9 @@ the hold cells on it, and can read another release's build (INPUT_BUILD). The
 timer of both is the flow's (scripts/path_compare.tcl). The figures below were
 read in a clean clone of commit 497ceab, whose layouts are this release's
 (`Release 1.4 <21-release-1-4.rst>`__), after its ``make signoff``, with the
-targets of commit dda41b1, and in a build of release 1.1 (commit f213fa0, ``make signoff-routed-top`` at 8
-threads, which gave that release's recorded sign-off setup and hold at the
-top, +55.3 and +13.2 ps). The same reports on the CI clone of release 1.3's
+targets of commit dda41b1, and in a build of release 1.1 (commit f213fa0,
+``make signoff-routed-top`` at 8 threads, which gave that release's recorded
+sign-off setup and hold at the top, +55.3 and +13.2 ps). The same reports on the CI clone of release 1.3's
 sources, whose routed DEFs have the same digests, gave the same figures to
 0.01 ps.
 
@@ -113,12 +113,11 @@ both contexts read the same tile parasitics. The tile 1 lines:
 Cause. The flow's timer counts two inputs of a gate that switch together as
 slowing the gate, and in tile 1 of the block it counts both inputs of that
 XOR2: its delay calculation adds 4.94 ps to the arc, 5.18 ps after the late
-derate. In the tile alone it adds nothing there. Sign-off's timer has no such
+derate (a report of that arc's calculation in a session by hand). In the tile
+alone it adds nothing there. Sign-off's timer has no such
 term. Timed with every input on its own (tools/joint_inputs_off.tcl), the flat
 path is at +8.88 ps, and none of the tile's 5,245 register data pins is worse
-in the block than alone, to 0.01 ps, in any of the eight tiles (pins fed from
-the tile's ports are better in the block, whose real arrivals beat the
-constraints' budgets). The tile's own constraints and clock context therefore
+in the block than alone, to 0.01 ps, in any of the eight tiles. The tile's own constraints and clock context therefore
 miss nothing that sign-off's timer counts; what they miss is the flow timer's
 joint-input term where the block, and not the tile alone, switches it on.
 
@@ -128,9 +127,9 @@ above), one in tile 2 (4.95 ps, ``g_rotation[0].u_smooth.pair_product[2][23]``)
 and one in tile 3 (4.54 ps), and at none in tiles 0, 5 and 7
 (endpoints.txt). In a session by hand, the offsets between the two inputs'
 earliest and latest arrivals were equal in tiles 1 and 7 to 0.01 ps, yet only
-tile 1 got the term, and a trial by hand that timed the tile alone with tile 1's clock arrival in
-the block as its source latency (219.4 ps early, 249.1 ps late) did not bring
-it. What in the block switches it on was not found.
+tile 1 got the term, and a trial by hand that timed the tile alone with tile
+1's clock arrival in the block as its source latency (219.4 ps early, 249.1 ps
+late) did not bring it. What in the block switches it on was not found.
 
 How large it can be. The term reaches 15.59 ps at a register data pin of the
 tile alone and 16.49 ps in the block, and 11.62 ps among the pins within 30 ps
@@ -186,16 +185,16 @@ at 592.55 ps on the view and tile 0's first cell, the port buffer
                          11.98  986.33   library setup time
 
 Cause. In flat timing tile 7's output buffer ``output693`` (BUFx12f) drives
-its own pin wire, the top's wire of 17 fF and tile 0's pin wire as one RC
-network, and the slew at tile 0's first cell is 119.42 ps. The view replaces
-tile 7's output by a table against a lumped load, 49.87 ps of slew at 27.44
-fF, and the top's timer carries that slew over the top's wire alone to 93.36
-ps at tile 0's pin, where the view's setup table reads it. The first cell
-behind the pin is HB1xp67, the port buffer that hold repair sized to a delay
-cell, whose delay grows with its input slew (59.79 ps at 119.42 ps flat). Given flat's 119.42 ps at
-the pin, the view's setup moves by 4.92 ps and its slack to +393.77 ps: 4.93
-of the 6.67 ps come from the slew at the receiving pin. The other 1.74 ps were
-not separated further.
+its own pin wire, the top's wire and tile 0's pin wire as one RC network,
+27.78 fF in all, and the slew at tile 0's first cell is 119.42 ps. The view
+replaces tile 7's output by a table against a lumped load, 49.87 ps of slew at
+27.44 fF, and the top's timer carries that slew over the top's wire alone to
+93.36 ps at tile 0's pin, where the view's setup table reads it. The first
+cell behind the pin is the port buffer, here the delay cell HB1xp67, whose
+delay grows with its input slew (59.79 ps at 119.42 ps flat). Given flat's
+119.42 ps at the pin, the view's setup moves by 4.92 ps and its slack to
++393.77 ps: 4.93 of the 6.67 ps come from the slew at the receiving pin. The
+other 1.74 ps were not separated further.
 
 The view can't be made to bound flat timing on these links without changing a
 layout. A Liberty view takes the slew that the top's timer finds at its pin,
@@ -205,7 +204,7 @@ not be a view of the tile. The views stay as they are, and the integration
 notes give the size of the optimism.
 
 For the next base. The tile's link inputs keep a port buffer of fixed size,
-BUFx2 or larger, that hold repair may not swap for a delay cell, with the
+BUFx2 or larger, that repair may not swap for a delay cell, with the
 hold delay behind it, so that the first stage's delay moves little with the
 slew at the pin; and the top puts a repeater next to the receiving tile on the
 links that cross the block (the seam from tile 7 to tile 0), so that the slew
@@ -274,8 +273,9 @@ In release 1.2 that input path is the worst, at +32.35 ps (sign-off's own run:
                                  32.35   slack (MET)
 
 Cause: the repair. Hold repair put seven hold cells on the path, two at the
-clock-tree stage and five at global routing (the stage databases hold them
-from those stages on), against one at each in release 1.1. The two releases'
+clock-tree stage and five at global routing, against one at each in release
+1.1 (the stage databases, read in a session by hand, hold them from those
+stages on). The two releases'
 sample inputs side by side (``make input-paths``):
 
 .. code-block:: text
@@ -293,16 +293,18 @@ ps). The tree moved the reference register and the capture register later,
 the port's longer wire with a smaller input buffer cost 6.97 ps; no spare
 cluster lies on the path or beside the input register column.
 
-In the flow's logs both releases ended the hold repair of the clock-tree stage
-at the repair's margin (+8.0 and +8.2 ps), with 1,276 and 1,527 hold buffers.
-Global routing's repair then began at -3.8 ps on 170 endpoints in release 1.1
-and at -15.0 ps on 529 endpoints in release 1.2, the sample inputs' registers
-first, and inserted 762, 2 and 851 hold buffers against 2,016 and 535 (the
-second round of release 1.2 could not reach its margin everywhere). Release
-1.2's tree, built to 30 ps of skew in place of 40, was also 46 ps deeper at
-the clock-tree stage (mean arrival at the top's registers 480.2 ps against
-433.8). Why the flow's hold estimate at global routing fell further in release
-1.2 was not traced: its estimated timing at that stage was not read again.
+In the two builds' flow logs both releases ended the hold repair of the clock-
+tree stage at the repair's margin (+8.0 and +8.2 ps), with 1,276 and 1,527
+hold buffers. Global routing's repair then began at -3.8 ps on 170 endpoints
+in release 1.1 and at -15.0 ps on 529 endpoints in release 1.2, the sample
+inputs' registers first, and inserted 762, 2 and 851 hold buffers against
+2,016 and 535 (the second round of release 1.2 could not reach its margin
+everywhere). Release 1.2's tree, built to 30 ps of skew in place of 40, was
+also 46 ps deeper at the clock-tree stage (mean arrival at the top's registers
+480.2 ps against 433.8 in the flow's stage timing, release 1.1's made
+afterwards from its clock-tree database). Why the flow's hold estimate at
+global routing fell further in release 1.2 was not traced: its estimated
+timing at that stage was not read again.
 
 For the next base. The sample inputs' hold is repaired against the routed
 clock, after detailed routing, or at global routing with a margin no larger
