@@ -35,7 +35,7 @@ What changed
   top's RTL that every feeder slice holds zero after each step without a read
   in the flush after a core reset, while the buffer's read data is stale, and
   that a copy whose slice 3 loads that data fails. Sign-off's mutant of that
-  kind survived the bench, whose results cannot show it.
+  kind survived the bench, whose runs did not show it.
 
 Release 1.1's power goal, a listed miss
 ---------------------------------------
