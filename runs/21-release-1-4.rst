@@ -199,7 +199,8 @@ The layouts are release 1.3's, so the pictures of `Release 1.3 change
 What was not run
 ================
 
-CI's run of the release's sources is that of the stop that lands it. The
-whole sign-off ran once on each level; no run drew other DRC windows with
+``.ci/run`` on another clean clone, of commit dda41b1 with the flush check,
+in an empty environment, exited 0 after 58.2 minutes; the flush check passed
+there as above. The whole sign-off ran once on each level; no run drew other DRC windows with
 ``--seed``. ``make eco-flag-mutants`` was not run again, since the flag, the
 bench and the change are release 1.3's.
