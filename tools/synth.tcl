@@ -10,7 +10,13 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $::env(NUM_THREADS)
 
 # sources
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 
 # registers and clock gates as written
 # The sign-off structure check pairs registers by name with the RTL, so constant and equal registers stay, and each

@@ -2,6 +2,7 @@
 SYNTH_EXE ?= gatesyn
 SYNTH_SCRIPT = $(ROOT)/tools/synth.tcl
 SYNTH_EFFORT ?= high
+SYNTH_DEFINES ?=
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,\
@@ -22,7 +23,7 @@ define synthesize
 	rm -rf $(BUILD)/synth/$(1).stages
 	cd $(ROOT) && env SYNTH_TOP=$(1) SYNTH_OUTPUT=$(abspath $(BUILD))/synth/$(1).v SYNTH_STAGES=$(abspath $(BUILD))/synth/$(1).stages \
 	    SYNTH_SDC="$(2)" SYNTH_RTL="$(3)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS) \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES="$(SYNTH_DEFINES)" NUM_THREADS=$(NUM_THREADS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(SYNTH_EXE) --run-record $(BUILD)/synth/$(1).run.json $(SYNTH_SCRIPT) > $(BUILD)/synth/$(1).log 2>&1 \
 	    || { tail -n 30 $(BUILD)/synth/$(1).log; exit 1; }
@@ -35,7 +36,7 @@ define synthesize_copy
 	rm -rf $(1)/$(2).stages
 	cd $(5) && env SYNTH_TOP=$(2) SYNTH_OUTPUT=$(1)/$(2).v SYNTH_STAGES=$(1)/$(2).stages \
 	    SYNTH_SDC="$(3)" SYNTH_RTL="$(4)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS) \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DEFINES="$(SYNTH_DEFINES)" NUM_THREADS=$(NUM_THREADS) \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    $(SYNTH_EXE) --run-record $(1)/$(2).run.json $(SYNTH_SCRIPT) > $(1)/$(2).log 2>&1 \
 	    || { tail -n 30 $(1)/$(2).log; exit 1; }
