@@ -66,6 +66,8 @@ TILE_DIR = $(BUILD)/dbp_tile
 TILE_RESULTS = $(TILE_DIR)/results
 TILE_STAMPS = $(TILE_DIR)/stamps
 TILE_CONFIG = $(ROOT)/flow/dbp_tile/config.mk
+TILE_TARGETS = $(ROOT)/flow/dbp_tile/targets.tcl
+TILE_SIGNOFF = signoff/dbp_tile.toml
 TILE_SDC = $(ROOT)/constraints/dbp_tile_func.sdc
 TILE_RTL = $(ROOT)/rtl/dbp_pkg.sv $(ROOT)/rtl/dbp_clock_gate.sv $(sort $(wildcard $(ROOT)/rtl/dbp_tile_*.sv)) \
     $(ROOT)/rtl/dbp_tile.sv
@@ -73,8 +75,8 @@ TILE_ORFS = $(ORFS_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) FLOW_SDC=$(TILE_SDC) \
     RESULTS_DIR=$(TILE_RESULTS) LOG_DIR=$(TILE_DIR)/logs REPORTS_DIR=$(TILE_DIR)/reports OBJECTS_DIR=$(TILE_DIR)/objects
 tile_run = $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/$(1) RUN_LOG_NAME_STEM=$(2) $(3)
 
-$(eval $(call content_hash,$(TILE_STAMPS)/synth.sha,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_tile.tcl),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT))
-$(eval $(call content_hash,$(TILE_STAMPS)/floorplan.sha,$(TILE_STAMPS)/synth.sha $(TILE_CONFIG) $(wildcard $(ROOT)/flow/dbp_tile/*.tcl) $(ROOT)/flow/common/scan_swap.tcl $(SPARE_FILES),PNR_DONT_USE))
+$(eval $(call content_hash,$(TILE_STAMPS)/synth.sha,$(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_tile.tcl),SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT SYNTH_DEFINES))
+$(eval $(call content_hash,$(TILE_STAMPS)/floorplan.sha,$(TILE_STAMPS)/synth.sha $(TILE_CONFIG) $(wildcard $(ROOT)/flow/dbp_tile/*.tcl) $(ROOT)/flow/common/scan_swap.tcl $(SPARE_FILES) $(TILE_FLOW_EXTRA),PNR_DONT_USE))
 $(eval $(call content_hash,$(TILE_STAMPS)/place.sha,$(TILE_STAMPS)/floorplan.sha $(ROOT)/flow/common/scan_stitch.tcl $(ROOT)/flow/common/placed_timing.tcl,))
 $(eval $(call content_hash,$(TILE_STAMPS)/cts.sha,$(TILE_STAMPS)/place.sha $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
 $(eval $(call content_hash,$(TILE_STAMPS)/route.sha,$(TILE_STAMPS)/cts.sha,))
@@ -137,27 +139,28 @@ $(TILE_DIR)/reports/6_final_timing.txt: $(TILE_RESULTS)/6_final.def $(ROOT)/flow
 # Its constraints and endpoints are left to the early run on the placed tile and to make signoff, because its SDC
 # names only ports and clocks, which the layout keeps, and their audit would nearly double this run.
 signoff-routed-tile: $(TILE_RESULTS)/6_final.def
-	cd $(ROOT) && signoff run signoff/dbp_tile.toml --only placement,grid,routing,slack -j $(NUM_THREADS) \
+	cd $(ROOT) && signoff run $(TILE_SIGNOFF) --only placement,grid,routing,slack -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/route_tile
 
 tile: abstract-tile
 
 check-floorplan: $(TILE_RESULTS)/3_place.def
-	$(ROOT)/scripts/check_floorplan $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(ROOT)/flow/dbp_tile/targets.tcl
+	$(ROOT)/scripts/check_floorplan $(TILE_RESULTS)/3_place.def $(TILE_CONFIG) $(TILE_TARGETS)
 
 early-tile: $(TILE_RESULTS)/3_place.def
-	cd $(ROOT) && signoff run signoff/dbp_tile.toml --early $(TILE_RESULTS)/3_place.def --out $(BUILD)/signoff/early_tile
+	cd $(ROOT) && signoff run $(TILE_SIGNOFF) --early $(TILE_RESULTS)/3_place.def --out $(BUILD)/signoff/early_tile
 
 clean-tile:
 	rm -rf $(TILE_DIR) $(BUILD)/synth/dbp_tile.*
 
 -include flow/dbp_top/top.mk
 -include eco/eco.mk
+-include flow/one_position.mk
 
 # the release's top
 # Release 1.3's top is its metal-only change on release 1.2's routed top, so the hand-off, the hand-off checks and the
 # project's own checks of the routed top read the change's layout, and the tile's are release 1.2's.
-RELEASE_TOP_RESULTS = $(ECO_RESULTS)
+RELEASE_TOP_RESULTS ?= $(ECO_RESULTS)
 
 # hand-off views
 # The tile goes to integration as its GDS, LEF and a Liberty view for each corner, and the top as its GDS. Both levels
@@ -197,6 +200,10 @@ handoff: $(TILE_DIR)/abstract/dbp_tile.lef $(TOP_DIR)/reports/6_final_timing.txt
 HANDOFF_VIEWS ?= $(TILE_DIR)/abstract
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_VIEW_TOLERANCE ?= 5
+
+# HANDOFF_LINK_PINS=1 also holds every neighbor-link pin to the tolerance on its own, for tiles whose link inputs have
+# fixed port buffers. Pins whose paths end at the top's ports keep the group comparison.
+HANDOFF_LINK_PINS ?= 0
 ASAP7_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # $(call liberty_session,CORNER) times the top on the tile's Liberty view of the corner, and sets status on a failure
@@ -218,7 +225,7 @@ handoff-check: flat-timing $(TILE_DIR)/abstract/dbp_tile.lef
 	    > $(HANDOFF_CHECK_DIR)/tile_views.txt || status=1; \
 	cat $(HANDOFF_CHECK_DIR)/tile_views.txt; \
 	$(foreach corner,slow fast,$(call liberty_session,$(corner));) \
-	$(ROOT)/scripts/compare_views --tolerance $(HANDOFF_VIEW_TOLERANCE) \
+	$(ROOT)/scripts/compare_views --tolerance $(HANDOFF_VIEW_TOLERANCE) $(if $(filter 1,$(HANDOFF_LINK_PINS)),--link-pins) \
 	    $(foreach corner,slow fast,--corner $(corner) $(FLAT_DIR)/$(corner)_pins.txt $(HANDOFF_CHECK_DIR)/$(corner)_pins.txt) \
 	    > $(HANDOFF_CHECK_DIR)/views.txt || status=1; \
 	cat $(HANDOFF_CHECK_DIR)/views.txt; \

@@ -5,10 +5,10 @@ module dbp_buffer_ram
   input  logic                           scan_en,
   input  logic                           write_enable,
   input  logic [BUFFER_ADDRESS_BITS-1:0] write_address,
-  input  logic [TILE_SAMPLE_BITS-1:0]    write_data,
+  input  logic [BUFFER_MACRO_BITS-1:0]   write_data,
   input  logic                           read_enable,
   input  logic [BUFFER_ADDRESS_BITS-1:0] read_address,
-  output logic [TILE_SAMPLE_BITS-1:0]    read_data
+  output logic [BUFFER_MACRO_BITS-1:0]   read_data
 );
 
   localparam int MACRO_BITS = 64;
@@ -47,6 +47,6 @@ module dbp_buffer_ram
     .rdata_out (macro_read_data)
   );
 
-  assign read_data = macro_read_data[TILE_SAMPLE_BITS-1:0];
+  assign read_data = macro_read_data[BUFFER_MACRO_BITS-1:0];
 
 endmodule

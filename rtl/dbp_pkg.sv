@@ -1,7 +1,11 @@
 package dbp_pkg;
 
   // sizing: two positions per tile is planned, one is accepted
+`ifdef DBP_ONE_POSITION
+  localparam int POSITIONS_PER_TILE = 1;
+`else
   localparam int POSITIONS_PER_TILE = 2;
+`endif
   localparam int TILES = 8;
   localparam int POSITIONS = TILES * POSITIONS_PER_TILE;
   localparam int POLARIZATIONS = 2;
@@ -52,6 +56,8 @@ package dbp_pkg;
   localparam int BUFFER_DEPTH = 128;
   localparam int BUFFER_ADDRESS_BITS = 7;
   localparam int BUFFER_LEVEL_BITS = 8;
+  localparam int BUFFER_MACROS = POSITIONS_PER_TILE == 1 ? TILES / 2 : TILES;
+  localparam int BUFFER_MACRO_BITS = VECTOR_BITS / BUFFER_MACROS;
 
   // tile pipeline
   // A value from h hops away lags the tile's own by h cycles, and one from across the seam toward the last

@@ -68,6 +68,24 @@ module dbp_top_buffer
     end
   end
 
+`ifdef DBP_ONE_POSITION
+  // Macro c holds the positions of tiles c and TILES-1-c, the two tiles of spine column c.
+  for (genvar c = 0; c < BUFFER_MACROS; c++) begin : g_slice
+    localparam int UPPER = c * TILE_SAMPLE_BITS;
+    localparam int LOWER = (TILES - 1 - c) * TILE_SAMPLE_BITS;
+
+    dbp_buffer_ram u_ram (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .write_enable  (write),
+      .write_address (write_pointer_q),
+      .write_data    ({write_data[LOWER +: TILE_SAMPLE_BITS], write_data[UPPER +: TILE_SAMPLE_BITS]}),
+      .read_enable   (read),
+      .read_address  (read_pointer_q),
+      .read_data     ({read_data[LOWER +: TILE_SAMPLE_BITS], read_data[UPPER +: TILE_SAMPLE_BITS]})
+    );
+  end
+`else
   // one slice per tile
   for (genvar r = 0; r < TILES; r++) begin : g_slice
     dbp_buffer_ram u_ram (
@@ -81,5 +99,7 @@ module dbp_top_buffer
       .read_data     (read_data[r*TILE_SAMPLE_BITS +: TILE_SAMPLE_BITS])
     );
   end
+
+`endif
 
 endmodule

@@ -6,6 +6,8 @@ TOP_DIR = $(BUILD)/dbp_top
 TOP_RESULTS = $(TOP_DIR)/results
 TOP_STAMPS = $(TOP_DIR)/stamps
 TOP_CONFIG = $(ROOT)/flow/dbp_top/config.mk
+TOP_TARGETS = $(ROOT)/flow/dbp_top/targets.tcl
+TOP_SIGNOFF = signoff/dbp_top.toml
 TOP_SDC = $(ROOT)/constraints/dbp_top_func.sdc
 TOP_RTL = $(ROOT)/rtl/dbp_pkg.sv $(ROOT)/rtl/dbp_clock_gate.sv $(ROOT)/rtl/dbp_sync.sv $(ROOT)/rtl/dbp_reset_sync.sv \
     $(ROOT)/rtl/dbp_buffer_ram.sv $(ROOT)/rtl/dbp_profile_ram.sv $(sort $(wildcard $(ROOT)/rtl/dbp_top_*.sv)) \
@@ -34,11 +36,11 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 # and the make that it calls later hash the same files and the top is built once.
 $(TILE_ABSTRACT)/dbp_tile_slow.lib: $(TILE_ABSTRACT)/dbp_tile.lef ;
 
-$(eval $(call content_hash,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_top.tcl) $(TILE_ABSTRACT)/dbp_tile_slow.lib,TOP_SYNTH_LIBS TOP_DONT_USE SYNTH_EFFORT))
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(TILE_ABSTRACT)/dbp_tile.lef,PNR_DONT_USE))
-$(eval $(call content_hash,$(TOP_STAMPS)/place.sha,$(TOP_STAMPS)/floorplan.sha $(addprefix $(ROOT)/flow/dbp_top/,scan_stitch.tcl place_repair.tcl),))
-$(eval $(call content_hash,$(TOP_STAMPS)/cts.sha,$(TOP_STAMPS)/place.sha $(addprefix $(ROOT)/flow/dbp_top/,clock_tree.tcl memory_clocks.tcl) $(ROOT)/flow/common/tile_insertion.tcl $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk,))
-$(eval $(call content_hash,$(TOP_STAMPS)/route.sha,$(TOP_STAMPS)/cts.sha $(addprefix $(ROOT)/flow/dbp_top/,global_route.tcl route_repair.tcl),))
+$(eval $(call content_hash,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(wildcard $(ROOT)/tools/synth_dbp_top.tcl) $(TILE_ABSTRACT)/dbp_tile_slow.lib,TOP_SYNTH_LIBS TOP_DONT_USE SYNTH_EFFORT SYNTH_DEFINES))
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.sha,$(TOP_STAMPS)/synth.sha $(TOP_FLOORPLAN_FILES) $(ROOT)/flow/common/scan_swap.tcl $(TILE_ABSTRACT)/dbp_tile.lef $(TOP_FLOW_EXTRA),PNR_DONT_USE))
+$(eval $(call content_hash,$(TOP_STAMPS)/place.sha,$(TOP_STAMPS)/floorplan.sha $(addprefix $(ROOT)/flow/dbp_top/,scan_stitch.tcl place_repair.tcl) $(TOP_PLACE_EXTRA),))
+$(eval $(call content_hash,$(TOP_STAMPS)/cts.sha,$(TOP_STAMPS)/place.sha $(addprefix $(ROOT)/flow/dbp_top/,clock_tree.tcl memory_clocks.tcl) $(ROOT)/flow/common/tile_insertion.tcl $(ROOT)/flow/common/clock_tree.tcl $(ROOT)/flow/common/repair_timing.tcl $(ROOT)/tools/pnr.mk $(TOP_CTS_EXTRA),))
+$(eval $(call content_hash,$(TOP_STAMPS)/route.sha,$(TOP_STAMPS)/cts.sha $(addprefix $(ROOT)/flow/dbp_top/,global_route.tcl route_repair.tcl) $(TOP_ROUTE_EXTRA),))
 $(eval $(call content_hash,$(TOP_STAMPS)/eco.sha,$(TOP_STAMPS)/route.sha $(ROUTE_ECO_SCRIPT),))
 $(eval $(call content_hash,$(TOP_STAMPS)/final.sha,$(TOP_STAMPS)/eco.sha $(ROOT)/flow/dbp_top/layer_rc.tcl $(TILE_GDS),))
 
@@ -96,15 +98,15 @@ $(TOP_DIR)/reports/6_final_timing.txt: $(TOP_RESULTS)/6_final.def $(ROOT)/flow/c
 	$(call top_timing,6_final)
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.def
-	env TILE_ABSTRACT=$(TILE_ABSTRACT) $(ROOT)/scripts/check_floorplan $(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(ROOT)/flow/dbp_top/targets.tcl
+	env TILE_ABSTRACT=$(TILE_ABSTRACT) $(ROOT)/scripts/check_floorplan $(TOP_RESULTS)/3_place.def $(TOP_CONFIG) $(TOP_TARGETS)
 
 # sign-off's layout, constraint and slack checks on the routed top
 signoff-routed-top: $(TOP_RESULTS)/6_final.def
-	cd $(ROOT) && signoff run signoff/dbp_top.toml --only placement,macros,grid,routing,sdc,constrained,slack \
+	cd $(ROOT) && signoff run $(TOP_SIGNOFF) --only placement,macros,grid,routing,sdc,constrained,slack \
 	    -j $(NUM_THREADS) --out $(BUILD)/signoff/route_top
 
 early-top: $(TOP_RESULTS)/3_place.def
-	cd $(ROOT) && signoff run signoff/dbp_top.toml --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff/early_top
+	cd $(ROOT) && signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/3_place.def --out $(BUILD)/signoff/early_top
 
 top: final-top
 

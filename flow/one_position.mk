@@ -1,0 +1,56 @@
+# one-position derivative
+# dbp_tile_1p and dbp_top_1p are built from the same sources with DBP_ONE_POSITION, under ONE_BUILD, by this
+# Makefile called again with the derivative's configurations in place of the two-position block's. The derivative's
+# top carries release 1.3's change, so it is synthesized from a copy of the sources with eco/release-1.3.patch
+# applied, in ONE_SOURCE. The tile's sources are the same in both copies and are read from the repository.
+ifeq ($(ONE_POSITION),)
+
+.PHONY: source-1p function-1p tile-1p top-1p synth-1p place-tile-1p place-top-1p grt-top-1p checks-1p signoff-1p \
+    signoff-levels-1p
+ONE_BUILD = $(BUILD)/one_position
+ONE_SOURCE = $(ONE_BUILD)/source
+ONE_DESIGNS = designs/dbp_tile_1p.json designs/dbp_top_1p.json
+ONE_TOP_RTL = $(subst $(ROOT)/,$(ONE_SOURCE)/,$(TOP_RTL))
+ONE_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile ONE_POSITION=1 BUILD=$(ONE_BUILD) \
+    SYNTH_DEFINES=DBP_ONE_POSITION TOP_RTL='$(ONE_TOP_RTL)' RELEASE_TOP_RESULTS=$(ONE_BUILD)/dbp_top/results \
+    TILE_CONFIG=$(ROOT)/flow/dbp_tile_1p/config.mk TILE_TARGETS=$(ROOT)/flow/dbp_tile_1p/targets.tcl \
+    TILE_SIGNOFF=signoff/dbp_tile_1p.toml TILE_FLOW_EXTRA='$(wildcard $(ROOT)/flow/dbp_tile_1p/*.tcl)' \
+    TOP_CONFIG=$(ROOT)/flow/dbp_top_1p/config.mk TOP_TARGETS=$(ROOT)/flow/dbp_top_1p/targets.tcl \
+    TOP_SIGNOFF=signoff/dbp_top_1p.toml TOP_FLOW_EXTRA='$(wildcard $(ROOT)/flow/dbp_top_1p/*.tcl)'
+
+# patched copy of the sources
+$(eval $(call content_hash,$(ONE_BUILD)/stamps/source.sha,$(ECO_PATCH) $(ROOT)/eco/apply.sh $(ROOT)/eco/design_paths.py $(addprefix $(ROOT)/,$(ONE_DESIGNS)) $(TOP_RTL) $(TILE_RTL),))
+
+source-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+$(ONE_SOURCE)/designs/dbp_top_1p.json: $(ONE_BUILD)/stamps/source.sha
+	rm -rf $(ONE_SOURCE)
+	$(ROOT)/eco/apply.sh $(ONE_SOURCE)
+	$(ROOT)/eco/design_paths.py $(ONE_SOURCE) $(ONE_DESIGNS)
+
+# bench, mutants and coverage at one position
+function-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	cd $(ROOT) && signoff run signoff/dbp_top_1p.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/function_top_1p
+	cd $(ROOT) && signoff run signoff/dbp_tile_1p.toml --only lock,design,bench -j $(NUM_THREADS) \
+	    --out $(BUILD)/signoff/function_tile_1p
+
+# layouts
+synth-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) synth-tile
+
+tile-1p:
+	$(ONE_MAKE) tile
+
+place-tile-1p:
+	$(ONE_MAKE) place-tile check-floorplan
+
+top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) top
+
+place-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) place-top check-floorplan-top
+
+grt-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) grt-top
+
+endif
