@@ -4,8 +4,8 @@ set -u
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ] || [ $# -ne 1 ]; then
   echo "usage: tools/equivalence.sh dbp_tile|dbp_top"
   echo "proves the level's final netlist equal to its RTL in eqcheck, with scan_en at 0 and the scan outputs left out"
-  echo "environment: EQUIVALENCE_RTL and EQUIVALENCE_LIBS (required), BUILD, NETLIST, SYNTH_NETLIST, STAGES,"
-  echo "  EQUIVALENCE_WALL (seconds), NUM_THREADS"
+  echo "environment: EQUIVALENCE_RTL and EQUIVALENCE_LIBS (required), EQUIVALENCE_DEFINES (macros for the RTL), BUILD,"
+  echo "  NETLIST, SYNTH_NETLIST, STAGES, EQUIVALENCE_WALL (seconds), NUM_THREADS"
   exit 0
 fi
 
@@ -85,7 +85,11 @@ library_options=()
 for file in "${libraries[@]}"; do
   library_options+=(--lib "$file")
 done
-if ! (cd "$work" && gatesyn ref --top "$level" "${library_options[@]}" --remove-port scan_out \
+define_options=()
+for define in ${EQUIVALENCE_DEFINES:-}; do
+  define_options+=(-D "$define")
+done
+if ! (cd "$work" && gatesyn ref --top "$level" "${library_options[@]}" "${define_options[@]}" --remove-port scan_out \
       --findings in/reference.findings -o in/reference.v "${sources[@]}") > "$work/reference.log" 2>&1; then
   sed "s/^/$level: /" "$work/reference.log"
   echo "$level: FAIL, no reference"

@@ -7,7 +7,7 @@ if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ] || [ $# -gt 0 ]; then
   echo "usage: tools/flush_test.sh"
   echo "runs tests/dbp_flush_tb.sv in poppy on the top's RTL, which must pass, and on a copy in which the feeder's"
   echo "slice 3 loads the buffer's read data at a step without a read, which must fail"
-  echo "environment: BUILD, SOURCE_ROOT (rtl/ and macros/), NUM_THREADS"
+  echo "environment: BUILD, SOURCE_ROOT (rtl/ and macros/), DEFINES (macros for the simulator), NUM_THREADS"
   exit 0
 fi
 
@@ -15,6 +15,10 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "${BUILD:-$root/build}")/flush_test
 source_root=${SOURCE_ROOT:-$root}
 bench=$root/tests/dbp_flush_tb.sv
+defines=()
+for define in ${DEFINES:-}; do
+  defines+=(-D "$define")
+done
 threads=${NUM_THREADS:-4}
 if [ "$threads" -gt 4 ]; then
   threads=4
@@ -54,7 +58,8 @@ run_bench() {
   done
   sources+=("$bench")
   mkdir -p "$build/$name"
-  local command=(poppy sim "${sources[@]}" --timescale 1ns/1ps --top dbp_flush_tb --seed 1 --threads "$threads")
+  local command=(poppy sim "${defines[@]}" "${sources[@]}" --timescale 1ns/1ps --top dbp_flush_tb --seed 1
+                 --threads "$threads")
   echo "${command[*]}" > "$build/$name/command.txt"
   (cd "$build/$name" && timeout 1800 "${command[@]}") > "$build/$name/sim.log" 2>&1
   local status=$?

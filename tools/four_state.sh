@@ -4,7 +4,8 @@ set -u
 if [ "${1:-}" = "-h" ] || [ "${1:-}" = "--help" ] || [ $# -gt 1 ]; then
   echo "usage: tools/four_state.sh [rtl|netlist|all]"
   echo "runs tests/dbp_four_state_tb.sv in poppy on the top's RTL, on its routed netlist with the tile's, or on both"
-  echo "environment: BUILD, SOURCE_ROOT (rtl/ and macros/), FOUR_STATE_TB, TILE_NETLIST, TOP_NETLIST, NUM_THREADS"
+  echo "environment: BUILD, SOURCE_ROOT (rtl/ and macros/), FOUR_STATE_TB, DEFINES (macros for the simulator),"
+  echo "  TILE_NETLIST, TOP_NETLIST, NUM_THREADS"
   exit 0
 fi
 
@@ -14,6 +15,10 @@ source_root=${SOURCE_ROOT:-$root}
 bench=${FOUR_STATE_TB:-$root/tests/dbp_four_state_tb.sv}
 tile_netlist=${TILE_NETLIST:-$root/build/dbp_tile/results/6_final.v}
 top_netlist=${TOP_NETLIST:-$root/build/dbp_top/results/6_final.v}
+defines=()
+for define in ${DEFINES:-}; do
+  defines+=(-D "$define")
+done
 threads=${NUM_THREADS:-4}
 if [ "$threads" -gt 4 ]; then
   threads=4
@@ -63,7 +68,7 @@ for view in $views; do
 
   # the netlist runs without timing, from unknown register contents
   start=$(date +%s.%N)
-  command=(poppy sim "${sources[@]}" --timescale 1ns/1ps -nospecify --top dbp_four_state_tb --seed 1
+  command=(poppy sim "${defines[@]}" "${sources[@]}" --timescale 1ns/1ps -nospecify --top dbp_four_state_tb --seed 1
            --threads "$threads")
   echo "${command[*]}" > "$build/$view/command.txt"
   (cd "$build/$view" && timeout 1800 "${command[@]}") > "$log" 2>&1
