@@ -53,4 +53,21 @@ place-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 grt-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 	$(ONE_MAKE) grt-top
 
+# flush, four-state, scan shift and equivalence at one position
+.PHONY: flush-test-1p four-state-1p scan-shift-1p equivalence-1p
+flush-test-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	BUILD=$(ONE_BUILD) SOURCE_ROOT=$(ONE_SOURCE) DEFINES=DBP_ONE_POSITION NUM_THREADS=4 $(ROOT)/tools/flush_test.sh
+
+four-state-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	BUILD=$(ONE_BUILD) SOURCE_ROOT=$(ONE_SOURCE) FOUR_STATE_TB=$(ONE_SOURCE)/tests/dbp_four_state_tb.sv \
+	    DEFINES=DBP_ONE_POSITION TILE_NETLIST=$(ONE_BUILD)/dbp_tile/results/6_final.v \
+	    TOP_NETLIST=$(ONE_BUILD)/dbp_top/results/6_final.v NUM_THREADS=4 $(ROOT)/tools/four_state.sh all
+
+scan-shift-1p:
+	BUILD=$(ONE_BUILD) TILE_NETLIST=$(ONE_BUILD)/dbp_tile/results/6_final.v \
+	    TOP_NETLIST=$(ONE_BUILD)/dbp_top/results/6_final.v NUM_THREADS=4 $(ROOT)/tools/scan_shift.sh all
+
+equivalence-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) EQUIVALENCE_DEFINES=DBP_ONE_POSITION equivalence-tile equivalence-top
+
 endif
