@@ -15,8 +15,19 @@ all: tile top
 # release 1.3's change is built on the routed top and judged: its bench, mutants and coverage on the patched sources,
 # and its logic, frozen and layout checks. A failed step stops only what depends on it, so that one run shows every
 # failure, and make ci fails if any step failed.
+# The one-position derivative's steps (ci-steps-1p) run beside these on CI_THREADS_1P threads, each side into a log
+# of its own, printed when both have ended.
+CI_THREADS_1P ?= 6
 ci:
-	$(MAKE) --no-print-directory -k ci-steps
+	@mkdir -p $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory -k ci-steps > $(BUILD)/ci_two_position.log 2>&1 & two=$$!; \
+	$(MAKE) --no-print-directory -k ci-steps-1p NUM_THREADS=$(CI_THREADS_1P) > $(BUILD)/ci_one_position.log 2>&1 & one=$$!; \
+	wait $$two || { status=1; echo "FAIL two-position steps"; }; \
+	wait $$one || { status=1; echo "FAIL one-position steps"; }; \
+	echo "two-position block"; cat $(BUILD)/ci_two_position.log; \
+	echo "one-position derivative"; cat $(BUILD)/ci_one_position.log; \
+	exit $$status
 
 ci-steps: check-model flush-test function-top function-tile abstract-tile check-floorplan early-tile signoff-routed-tile \
     equivalence-tile check-floorplan-top early-top place-top cts-top route-top top signoff-routed-top equivalence-top \

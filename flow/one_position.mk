@@ -19,7 +19,9 @@ ONE_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile ONE_POSITION=1 BUILD
     TOP_SIGNOFF=signoff/dbp_top_1p.toml TOP_FLOW_EXTRA='$(wildcard $(ROOT)/flow/dbp_top_1p/*.tcl)'
 
 # patched copy of the sources
-$(eval $(call content_hash,$(ONE_BUILD)/stamps/source.sha,$(ECO_PATCH) $(ROOT)/eco/apply.sh $(ROOT)/eco/design_paths.py $(addprefix $(ROOT)/,$(ONE_DESIGNS)) $(TOP_RTL) $(TILE_RTL),))
+# The copy is made again when the patch or any file that it copies changes.
+ONE_COPIED = $(shell cd $(ROOT) && find rtl tb model tests macros constraints designs design.json -type f | sort)
+$(eval $(call content_hash,$(ONE_BUILD)/stamps/source.sha,$(ECO_PATCH) $(ROOT)/eco/apply.sh $(ROOT)/eco/design_paths.py $(addprefix $(ROOT)/,$(ONE_COPIED)),))
 
 source-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 $(ONE_SOURCE)/designs/dbp_top_1p.json: $(ONE_BUILD)/stamps/source.sha
@@ -69,5 +71,40 @@ scan-shift-1p:
 
 equivalence-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 	$(ONE_MAKE) EQUIVALENCE_DEFINES=DBP_ONE_POSITION equivalence-tile equivalence-top
+
+# flow checks on every landing
+# As the two-position block's ci-steps: each level at full size as far as it goes, the floorplan check and the
+# early sign-off on each placed level, sign-off's layout and slack checks on each routed one and the equivalence
+# proof of each final netlist, then the four-state run on the RTL and the routed netlists. The steps run in the order
+# listed, and under make -k a failed one stops only what depends on it.
+.PHONY: ci-steps-1p ci-tile-1p ci-top-1p
+ci-steps-1p: function-1p flush-test-1p ci-tile-1p ci-top-1p four-state-1p
+
+ci-tile-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) -k EQUIVALENCE_DEFINES=DBP_ONE_POSITION abstract-tile check-floorplan early-tile signoff-routed-tile \
+	    equivalence-tile
+
+ci-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) -k EQUIVALENCE_DEFINES=DBP_ONE_POSITION check-floorplan-top early-top place-top cts-top route-top top \
+	    signoff-routed-top equivalence-top check-cells check-spares
+
+# sign-off of both derivative levels from a clean checkout
+# Both levels are built to GDS and judged, the tile first since the top's levels check reads its verdict, then
+# the project's own checks run on the derivative: floorplan and chains, threshold shares, spares, flat timing and
+# skew with the enable and broadcast path list at both corners, scan shift through every chain, four-state and
+# flush. Every step runs, and the target fails if any failed.
+.PHONY: signoff-1p signoff-steps-1p signoff-levels-1p checks-1p
+signoff-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
+	$(ONE_MAKE) tile top
+	$(MAKE) --no-print-directory -k signoff-steps-1p
+
+signoff-steps-1p: signoff-levels-1p checks-1p scan-shift-1p four-state-1p flush-test-1p
+
+signoff-levels-1p:
+	cd $(ROOT) && { signoff run signoff/dbp_tile_1p.toml -j 6; tile=$$?; \
+	    signoff run signoff/dbp_top_1p.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
+
+checks-1p:
+	$(ONE_MAKE) -k check-floorplan check-floorplan-top check-cells check-spares flat-timing
 
 endif
