@@ -13,6 +13,20 @@ dbp_tile,setup_slack_ns,0.005144
 dbp_tile,synth_cells,28579
 dbp_tile,timed_endpoints,21720
 dbp_tile,wire_length_um,146996
+dbp_tile_1p,bench_latency_cycles,25
+dbp_tile_1p,bench_throughput_msps,10801
+dbp_tile_1p,cell_area_um2,3008.31
+dbp_tile_1p,core_area_um2,4278.36
+dbp_tile_1p,die_area_um2,4568.56
+dbp_tile_1p,excepted_endpoints,0
+dbp_tile_1p,exceptions,2
+dbp_tile_1p,hold_slack_ns,0.003069
+dbp_tile_1p,period_ns,0.7407
+dbp_tile_1p,power_mw,14.548
+dbp_tile_1p,setup_slack_ns,0.009854
+dbp_tile_1p,synth_cells,16343
+dbp_tile_1p,timed_endpoints,14830
+dbp_tile_1p,wire_length_um,84332.6
 dbp_top,bench_latency_cycles,23
 dbp_top,bench_throughput_msps,21601
 dbp_top,cell_area_um2,2094.62
