@@ -15,9 +15,10 @@ all: tile top
 # release 1.3's change is built on the routed top and judged: its bench, mutants and coverage on the patched sources,
 # and its logic, frozen and layout checks. A failed step stops only what depends on it, so that one run shows every
 # failure, and make ci fails if any step failed.
-# The one-position derivative's steps (ci-steps-1p) run beside these on CI_THREADS_1P threads, each side into a log
-# of its own, printed when both have ended.
-CI_THREADS_1P ?= 6
+# The one-position derivative's steps (ci-steps-1p) run beside these, each side into a log of its own, printed when
+# both have ended. The derivative's layouts were made at 8 threads, and a flow repeats exactly only at a fixed thread
+# count, so both sides keep 8 and share the machine's cores.
+CI_THREADS_1P ?= 8
 ci:
 	@mkdir -p $(BUILD)
 	@status=0; \
