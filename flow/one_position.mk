@@ -91,8 +91,9 @@ ci-top-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 # sign-off of both derivative levels from a clean checkout
 # Both levels are built to GDS and judged, the tile first since the top's levels check reads its verdict, then
 # the project's own checks run on the derivative: floorplan and chains, threshold shares, spares, flat timing and
-# skew with the enable and broadcast path list at both corners, scan shift through every chain, four-state and
-# flush. Every step runs, and the target fails if any failed.
+# skew with the enable and broadcast path list at both corners, the tile's views against flat timing with every
+# link pin compared on its own, scan shift through every chain, four-state and flush. Every step runs, and the
+# target fails if any failed.
 .PHONY: signoff-1p signoff-steps-1p signoff-levels-1p checks-1p
 signoff-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 	$(ONE_MAKE) tile top
@@ -105,6 +106,18 @@ signoff-levels-1p:
 	    signoff run signoff/dbp_top_1p.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
 
 checks-1p:
-	$(ONE_MAKE) -k check-floorplan check-floorplan-top check-cells check-spares flat-timing
+	$(ONE_MAKE) -k HANDOFF_LINK_PINS=1 check-floorplan check-floorplan-top check-cells check-spares flat-timing \
+	    handoff-check
+
+# pictures of the derivative for the README and the run records
+.PHONY: pictures-1p
+pictures-1p:
+	mkdir -p $(ROOT)/runs/pictures
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(ONE_BUILD)/dbp_top/results/3_place.def \
+	    $(ROOT)/runs/pictures/one_position_top_placed.png $(ONE_BUILD)/dbp_tile/abstract/dbp_tile.lef $(ASAP7_CELL_LEFS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(ONE_BUILD)/dbp_top/results/6_final.def \
+	    $(ROOT)/runs/pictures/one_position_top_routed.png $(ONE_BUILD)/dbp_tile/abstract/dbp_tile.lef $(ASAP7_CELL_LEFS)
+	$(PYTHON_EXE) $(ROOT)/scripts/layout_picture.py $(ONE_BUILD)/dbp_tile/results/6_final.def \
+	    $(ROOT)/runs/pictures/one_position_tile_routed.png $(ASAP7_CELL_LEFS)
 
 endif
