@@ -107,3 +107,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+
+# the tile beside its mirror image, for the east straps that the top never ties
+[[extra_bench]]
+top = "dbp_tile_mirror_tb"
+files = ["tests/dbp_tile_mirror_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
