@@ -10,7 +10,8 @@ The copy gates and SRAM clock gates of release 1.1 were reviewed in the same
 way before their RTL was written, which gave R13 to R19. The spare cells of
 release 1.2 and the metal-only change of release 1.3 were reviewed before
 either was built, which gave S1 to S3. S1 concerns the change's function, S2
-and S3 the spares and the base.
+and S3 the spares and the base. The one-position derivative's plan was
+reviewed in the same way before its flow was written, which gave D1 to D4.
 Every finding was accepted and fixed in the plan, and no requirement was
 eased. The last column names the testbench run or the flow run that shows the
 fix.
@@ -268,3 +269,55 @@ fix.
        XOR of the layouts.
      - Clean-clone run of release 1.2, which rebuilds both levels, matches
        the recorded DEF digests and shows no GDS XOR difference (record 17)
+   * - D1
+     - A define alone could not keep the two-position digests. The
+       derivative's outline and the 12 ps margins would have gone into the
+       two-position tile's flow configuration, which make hashes into that
+       tile's floorplan stamp, and the top's macro script stops with "feeds
+       several tiles" once one macro feeds tiles c and 7-c. Either change
+       would rebuild the released tile or top with other settings, so its
+       routed DEF would miss runs/base.sha256, the base check would stop the
+       metal-only change's stage and its frozen check would never run.
+     - medium
+     - The derivative has flow configurations of its own (flow/dbp_tile_1p/,
+       flow/dbp_top_1p/). A shared script gains a setting only through a
+       variable whose default keeps release 1.2's behaviour, and any change
+       to a shared script or configuration is followed, before it lands, by
+       a rebuild of both two-position levels that matches the DEF digests.
+     - Rebuild of both two-position levels after the derivative's flow
+       landed, matching runs/base.sha256, with release 1.3's stage and
+       frozen check passing (record 25), and the derivative's layouts from
+       their own configurations (record 24)
+   * - D2
+     - Comparing every tile pin of the slow view with flat timing within its
+       tolerance can never pass. Release 1.4's hand-off check gave
+       tile-to-top setup differences from -34.0 to +3.9 ps, widest at
+       g_tile[4] scan_out[0], because the two timings count the top's port
+       delays from different reference registers.
+     - medium
+     - Each neighbour-link pin is compared within its tolerance
+       (``compare_views --link-pins``, ``HANDOFF_LINK_PINS=1``). Pins whose
+       paths end at the top's ports keep the group-worst comparison.
+     - The per-pin comparison seen to fail on a view table in which one link
+       pin was made 10.3 ps faster than flat timing, and to pass on it
+       without the option (record 24)
+   * - D3
+     - Folding release 1.3's change back into rtl/ and tb/ breaks the rule
+       that the frozen design's RTL stays as it is, with the change as a
+       patch applied to a copy. The change's copy step dry-runs the patch on
+       sources that already hold it and stops, and a reverse patch for the
+       base fails under the patch step's rule of no offset and no fuzz.
+     - medium
+     - No fold-back. The derivative's top is built from the same patched copy
+       of the sources as release 1.3's top, with the derivative's define, and
+       rtl/ and tb/ keep elaborating the two-position block.
+     - The rebuild of record 25 (digests matched, release 1.3's frozen check
+       passing), and every run of the derivative's bench reading ``ID``
+       0x44425012 and the level_high flag at one position (record 24)
+   * - D4
+     - The plan's data-flow paragraph tied tile 6's east strap. Tile 6's west
+       neighbour is tile 7, so the strap is on its west edge.
+     - low
+     - The plan ties tile 6 west, as the interface specification and the RTL
+       do.
+     - The ``impulse`` run at every position (R1), at both sizes

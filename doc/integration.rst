@@ -1174,6 +1174,71 @@ The thinnest hold of the enable group is at the top, at the data input of
 the flow control's ``u_flow.valid_q[0]``. The worst of each tile is in
 ``hard_paths_summary.rst``.
 
+One-position derivative
+=======================
+
+The one-position derivative is a second hard block, ``dbp_top_1p`` with eight
+instances of ``dbp_tile_1p`` (module name ``dbp_tile``), for a chip that runs
+eight subcarriers of about 8.5 GBd. Its function is release 1.3's at one
+position per tile, so ``ID`` reads 0x44425012. It differs from the
+two-position block where this section says, and is the same in clocks,
+resets, constraints, port delays, supply layers and scan. The figures are
+those of its first full pass (`One-position first pass
+<../runs/24-one-position-first-pass.rst>`__). Its hand-off views are not
+made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Two-position block
+     - One-position derivative
+   * - Die
+     - 370.632 x 243.12 um
+     - 309.504 x 203.16 um
+   * - Tile
+     - 74.034 x 97.740 um
+     - 58.752 x 77.760 um
+   * - ``in_data``, ``out_data``
+     - 512 bits each
+     - 256 bits each
+   * - SRAMs
+     - eight ``fakeregfile_128x64``, two ``fakeram7_128x64``
+     - four ``fakeregfile_128x64``, two ``fakeram7_128x64``
+   * - Tile lower-left corners, x
+     - 19.968, 105.552, 191.088, 276.672 um
+     - 19.968, 90.240, 160.512, 230.784 um
+   * - Tile rows, y
+     - 144.336 (R0), 4.332 (MX)
+     - 124.320 (R0), 4.344 (MX)
+
+The derivative's pins are placed by the data flow on each build, not kept from
+an earlier release, so they are fixed only from its release on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Span
+   * - ``in_valid``, ``in_data``
+     - west, M4
+     - y 93.468 to 118.044 um
+   * - ``out_valid``, ``out_data``
+     - east, M4
+     - y 84.732 to 121.596 um
+   * - ``cfg_*``, ``clk``, ``rst_n``, ``scan_en``
+     - south, M5
+     - x 139.164 to 169.500 um
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - x 133.020 to 176.412 um
+
+Each link input of the tile has a BUFx4 LVT port buffer beside its pin, and
+the top has a BUFx2 repeater beside each receiving pin of the two links that
+cross the spine, so that the tile's slow view bounds flat timing on every
+link. The tile's routed ECO and threshold recovery keep 12 ps of setup.
+
 Estimates and unchecked items
 =============================
 

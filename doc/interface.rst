@@ -13,7 +13,12 @@ model/dbp_model.py computes it.
 
 This document describes release 1.3. It differs from release 1.2 only in the
 revision field of ``ID`` and in the level_high flag of ``STATUS`` and
-``STATUS_CLEAR``, which are marked as of release 1.3 where they appear.
+``STATUS_CLEAR``, which are marked as of release 1.3 where they appear. The
+one-position derivative (``dbp_top_1p``) carries release 1.3's interface at one
+position per tile, with ``ID`` 0x44425012, eight samples per polarization in a
+vector, a throughput of one vector per enabled cycle (10.8 GS/s per
+polarization at 1.35 GHz) and a latency of 25 edges port to port with the
+buffer empty.
 
 Top ports
 =========

@@ -29,6 +29,8 @@ the planned size is corrected to these figures.
 The number of sample positions per tile is the package constant
 ``POSITIONS_PER_TILE``. It is planned as 2 and accepted as 1. Every width in
 this document is given at 2, and the sections below state what changes at 1.
+The block built at 1 is a derivative with levels of its own, described in the
+One-position derivative section.
 
 Data flow
 =========
@@ -985,3 +987,144 @@ at ``level_q``, at the flag, at the request's synchronizer and at
 ``held_address`` and ``held_data[2]``, which the register port's qualified
 crossing already covers, and end at the flag and at the read-data register
 beside the clusters.
+
+One-position derivative
+=======================
+
+The specification accepts one sample position per tile. The one-position
+derivative is a second block built from the same sources, with its own levels
+``dbp_tile_1p`` and ``dbp_top_1p``, limits, outline and sign-off. The vector
+narrows to eight positions per polarization (256 bits), and the chip runs
+eight narrower subcarriers of about 8.5 GBd, 10.625 GS/s each per
+polarization. Eight samples at 1.35 GHz give 10.8 GS/s. The two-position block,
+its releases and its metal-only change stay as they are and build as before.
+
+Sources
+-------
+
+The define ``DBP_ONE_POSITION`` sets ``POSITIONS_PER_TILE`` to 1 in the
+package. It is given only in the derivative's design files
+(designs/dbp_tile_1p.json, designs/dbp_top_1p.json) and to synthesis. The
+hardened tile keeps the module name ``dbp_tile`` and is instantiated with no
+parameter override. The derivative carries the shipped function of release
+1.3 (``ID`` 0x44425012 and the level_high flag), so its top is synthesized
+from the copy of the sources to which make applies eco/release-1.3.patch
+(``make source-1p``). rtl/ and tb/ keep elaborating the two-position block,
+and the patch applies to them as before. The tile's sources are the same in
+both copies.
+
+The tile at one position has two lanes (X and Y). On each edge it sends its
+own sample and the two nearest samples that it received on the opposite edge,
+and its own power and the nearest power that it received. The buses keep their
+widths of 96 and 34 bits. The lags are four and three, 23 of the 24 cycles
+from the buffer read and 25 edges port to port. The seam straps follow the
+table of the Neighbour exchange section.
+
+The elastic buffer is four ``fakeregfile_128x64``, 128 vectors of 256 bits.
+Macro c holds the positions of tile c (upper row) and tile 7-c (lower row),
+the two tiles of spine column c, and the write side puts the vector's
+positions in that order. The profile store is unchanged, two
+``fakeram7_128x64``. Six macros in all are counted at 2 mW each for the IR
+budget.
+
+Size
+----
+
+Half the two-position estimate gave 18,000 cells per tile and 11,000 of the
+top's own, so the locked ceilings are 36,000 and 22,000. The first synthesis
+gave 16,343 cells per tile and 3,578 of the top's own, 134,322 synthesized
+cells over the block (record 22). Nothing in the function is missing, so the
+planned size is corrected to these figures. The tile is 57% of the
+two-position tile because the exchange registers keep their widths.
+
+Floorplan
+---------
+
+The tile is reshaped, not only narrowed, so that the die stays about 3:2. A
+tile of the old height and half the width would give a square die. The first
+estimate of 56.16 by 75.6 um placed at 71.4%, and the outline fixed from that
+placement is 58.752 by 77.76 um, 66.4% of its core taken by the placed cells,
+spares and port buffers included. The width is a multiple of 0.432 um (eight
+sites, nine M5 tracks) and the height of 2.16 um (eight rows, 45 M4 tracks),
+so that the edges fall on the site, row and pin grids in both orientations of
+the top. The tile's pins, M6 bands, power grid and spare grid follow the
+two-position tile's scripts. The bands are nine strips of 2.88 um, a third of
+the tile's M6.
+
+The top keeps the two-position topology: two rows of four tiles, the lower
+row MX, a horizontal spine with one buffer macro under each column of tiles,
+and the store, ``profile_q``, ``en_q`` and the register port at its centre.
+The die is 309.504 by 203.16 um (1.52:1): four tiles, three channels of 11.52
+um and two margins of 19.968 um across, and two tiles, a spine of 42.264 um,
+4.32 um below and 1.08 um above. Buffer macro c stands in column c, centred
+with its pin channel on the west, and is mirrored about x so that the upper
+tile's read pins lie at its north end beside that tile's feeder strip. The
+sample inputs stand on the west edge in the order of the buffer write pins
+that they feed, the results on the east edge in the order of the tiles'
+result pins, and the register port, clocks, resets and scan at the south
+centre, each tile's scan ports on its column's side. The M7 straps stop 1.08
+um short of the tiles' spine edges, so that every spine pin can be reached
+from above. The top routes to M7 and uses M8 and M9 for power. Spare cells
+follow release 1.2's scheme: 12 clusters on the tile's 20 um grid (0.8% of
+its cell area) and 10 at the top, one in each spine column and beside the
+register port (about 2% of its own cell area).
+
+Release 1.4's fixes
+-------------------
+
+Three fixes that release 1.4 wrote down for the next base are designed into
+the derivative.
+
+* The tile's routed ECO and threshold recovery keep 12 ps of setup in place of
+  6 ps, against the flow timer's joint-input term, and repair before routing
+  keeps the same. Flat timing stays the check of the tile in the block.
+* Every link input bit of the tile has a BUFx4 LVT port buffer beside its pin,
+  FIRM and dont_touch, so that repair never swaps or removes it, and threshold
+  recovery leaves the cells behind the link inputs alone. A BUFx2 RVT left the
+  receive paths 27 ps of setup plus 2.3 times their hold slack, under the 30
+  ps that the margins before routing take, and the routed tile missed hold at
+  FF by 9.5 ps; BUFx4 LVT leaves 44 ps. The top has a repeater by the
+  receiving tile on each link that crosses the spine (links 3E-4E and 7W-0W,
+  520 BUFx2 RVT beside the pins, fixed and dont_touch), so that the tile's
+  slow view bounds flat timing on every link. The hand-off check compares each
+  neighbour-link pin within its tolerance (``HANDOFF_LINK_PINS=1``). Pins
+  whose paths end at the top's ports keep the group-worst comparison, since
+  the two timings count the port delays from different reference registers
+  there.
+* The top's sample inputs have their hold repaired against the routed clock,
+  with no hold cell that sign-off's timing does not need. The repairs of the
+  clock tree and of global routing leave the 257 sample-input paths alone, and
+  the routed ECO repairs them once with a margin of 5 ps. At global routing
+  the estimate of these paths was 10 to 25 ps more pessimistic than routed
+  timing, which is what over-repaired release 1.2's inputs.
+
+Targets
+-------
+
+Every target of the specification holds as for the two-position block: the
+clocks and uncertainties, both modes, full scan with clock gating, the port
+delays, skew at flops (70 ps in a tile, 50 ps at the top), SLVT at most 25% at
+each level and over the block, 66% tile utilization on M1 to M6 with a third
+of M6 free, the top to M7, the IR shares of 1.0% and 2.0%, and the hard paths
+with no exception. Latency is at most 26 edges port to port and throughput at
+least 10,625 MS/s per polarization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``dbp_tile_1p`` (signoff/dbp_tile_1p.toml, designs/dbp_tile_1p.json,
+       flow/dbp_tile_1p/), ``dbp_top_1p`` (signoff/dbp_top_1p.toml,
+       designs/dbp_top_1p.json, flow/dbp_top_1p/)
+   * - Locked limits
+     - signoff/dbp_tile_1p.limits.toml, signoff/dbp_top_1p.limits.toml
+   * - Modes, clocks, resets, port prefixes
+     - as the two-position block
+   * - Build folder
+     - build/one_position/
+
+In dbp_top_1p the ``dbp_tile`` macro names the one-position tile's views and
+that tile's own sign-off report, so the levels check reads the one-position
+tile's verdict.

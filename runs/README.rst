@@ -462,3 +462,39 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - SIGNOFF PASS at both levels; tile 23.04 mW, top 267.2 mW
+   * - `One-position synthesis <22-one-position-synthesis.rst>`__, both derivative levels
+     - e16319e
+     - synthesis
+     - tile +0.5, top +7.5 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 16,343 cells per tile, 3,578 of the top's own
+   * - `One-position placement trials <23-one-position-placement.rst>`__, tile outline and top
+     - 528d46a
+     - placement, clock tree
+     - tile -7.6 at 56.16 x 75.6 um, -20.1 at 58.752 x 77.76 um; top +46.4 (placed)
+     - tile -23.9 (placed)
+     - tile +6.1 after the tree; top -8.5 before repair
+     - 1 track on 1 gcell edge at both levels
+     - not routed
+     - tile 66.4% placed (71.4% at the first estimate); die 309.504 x 203.16 um
+   * - `One-position first pass <24-one-position-first-pass.rst>`__, both levels to GDS, whole sign-off, own checks
+     - 528d46a
+     - sign-off, tile and top, own checks
+     - tile +9.9, top +89.1 (sign-off); flat +9.6
+     - 0
+     - tile +3.1, top +8.1 (sign-off); flat +6.6
+     - 0
+     - tile 0; top 4 router markers, sign-off's rules 0
+     - SIGNOFF PASS at both levels; tile 4,568.6 um2, die 62,879 um2; 14.55 / 158.17 mW
+   * - `Two-position rebuild <25-two-position-rebuild.rst>`__, after the derivative's edits, clean clone
+     - c2ece4c
+     - both levels to GDS, release 1.3's change and its routed sign-off checks
+     - top +30.9 (sign-off, changed top)
+     - 0
+     - top +14.6 (sign-off, changed top)
+     - 0
+     - 0
+     - DEFs as runs/base.sha256, GDS XOR no difference

@@ -57,3 +57,18 @@ dbp_top_1_3,setup_slack_ns,0.030857
 dbp_top_1_3,synth_cells,5641
 dbp_top_1_3,timed_endpoints,16970
 dbp_top_1_3,wire_length_um,457137
+dbp_top_1p,bench_latency_cycles,25
+dbp_top_1p,bench_throughput_msps,10801
+dbp_top_1p,cell_area_um2,1160.89
+dbp_top_1p,core_area_um2,62033.5
+dbp_top_1p,die_area_um2,62878.8
+dbp_top_1p,excepted_endpoints,648
+dbp_top_1p,exceptions,22
+dbp_top_1p,hold_slack_ns,0.008076
+dbp_top_1p,max_delays_ns,0.7407
+dbp_top_1p,period_ns,0.7407
+dbp_top_1p,power_mw,158.171
+dbp_top_1p,setup_slack_ns,0.089127
+dbp_top_1p,synth_cells,3578
+dbp_top_1p,timed_endpoints,12226
+dbp_top_1p,wire_length_um,234213
