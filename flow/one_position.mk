@@ -13,7 +13,7 @@ ONE_DESIGNS = designs/dbp_tile_1p.json designs/dbp_top_1p.json
 ONE_TOP_RTL = $(subst $(ROOT)/,$(ONE_SOURCE)/,$(TOP_RTL))
 ONE_MAKE = $(MAKE) --no-print-directory -f $(ROOT)/Makefile ONE_POSITION=1 BUILD=$(ONE_BUILD) \
     SYNTH_DEFINES=DBP_ONE_POSITION TOP_RTL='$(ONE_TOP_RTL)' RELEASE_TOP_RESULTS=$(ONE_BUILD)/dbp_top/results \
-    TILE_CONFIG=$(ROOT)/flow/dbp_tile_1p/config.mk TILE_TARGETS=$(ROOT)/flow/dbp_tile_1p/targets.tcl \
+    TILE_CONFIG=$(ROOT)/flow/dbp_tile_1p/config.mk TILE_TARGETS=$(ROOT)/flow/dbp_tile/targets.tcl \
     TILE_SIGNOFF=signoff/dbp_tile_1p.toml TILE_FLOW_EXTRA='$(wildcard $(ROOT)/flow/dbp_tile_1p/*.tcl)' \
     TOP_CONFIG=$(ROOT)/flow/dbp_top_1p/config.mk TOP_TARGETS=$(ROOT)/flow/dbp_top_1p/targets.tcl \
     TOP_SIGNOFF=signoff/dbp_top_1p.toml TOP_FLOW_EXTRA='$(wildcard $(ROOT)/flow/dbp_top_1p/*.tcl)'

@@ -76,6 +76,11 @@ other check of the run:
      - 16,970
      - 16,970
 
+The commits after c2ece4c change no file that a stage of the two-position
+levels hashes: they add the derivative's flow configurations, benches,
+records and documents, CI's parallel run in the Makefile and rows of the
+project's own in signoff/pending.
+
 Not run here: the whole sign-off of both levels, the bench, mutants and
 coverage of the patched sources, and the project's own checks, since the
 layouts and sources they judge are those of release 1.4 byte for byte.

@@ -35,8 +35,9 @@ proc stops_at {inst} {
     expr {[$master isBlock] || [$master isSequential]}
 }
 
-# register and block input pins that a net reaches, forward through the logic between
-proc reached_from {net} {
+# register and block pins on a net's far side, forward to the inputs that it reaches or back to the outputs
+# that drive it, through the logic between
+proc pins_across {net direction} {
     set found {}
     set nets [list $net]
     set seen [dict create]
@@ -44,43 +45,17 @@ proc reached_from {net} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
+                set near [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                if {!$near} continue
                 set inst [$iterm getInst]
                 if {[stops_at $inst]} {
                     lappend found $iterm
                 } elseif {![dict exists $seen $inst]} {
                     dict set seen $inst 1
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
-# register and block output pins that drive a net, back through the logic between
-proc sources_of {net} {
-    set found {}
-    set nets [list $net]
-    set seen [dict create]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {[stops_at $inst]} {
-                    lappend found $iterm
-                } elseif {![dict exists $seen $inst]} {
-                    dict set seen $inst 1
-                    foreach input [$inst getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                            lappend next [$input getNet]
+                    foreach other [$inst getITerms] {
+                        set far [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                        if {$far && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
                         }
                     }
                 }
@@ -162,9 +137,9 @@ set keyed {}
 foreach port [port_bits {in_valid in_data}] {
     set heights {}
     set slices {}
-    foreach register [lsort -unique [lmap iterm [reached_from [port_net $port]] { $iterm getInst }]] {
+    foreach register [lsort -unique [lmap iterm [pins_across [port_net $port] forward] { $iterm getInst }]] {
         foreach net [register_outputs $register] {
-            foreach iterm [reached_from $net] {
+            foreach iterm [pins_across $net forward] {
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
                 set y [ord::dbu_to_microns [lindex [pin_centre $iterm] 1]]
@@ -197,10 +172,10 @@ set upper {}
 set lower {}
 foreach port [port_bits out_data] {
     set tile_pins {}
-    foreach source [sources_of [port_net $port]] {
+    foreach source [pins_across [port_net $port] back] {
         set register [$source getInst]
         if {![[$register getMaster] isSequential]} continue
-        foreach pin [sources_of [register_data $register]] {
+        foreach pin [pins_across [register_data $register] back] {
             if {[[[$pin getInst] getMaster] getName] eq "dbp_tile"} {
                 lappend tile_pins $pin
             }
@@ -239,7 +214,7 @@ foreach scan_in [port_bits scan_in] {
     set net [[$block findBTerm $scan_in] getNet]
     set tiles {}
     if {$net ne "NULL"} {
-        set tiles [lsort -unique [lmap iterm [reached_from $net] {
+        set tiles [lsort -unique [lmap iterm [pins_across $net forward] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getName] ne "dbp_tile"} continue
             set inst
