@@ -7,8 +7,10 @@ own flow configurations at 8 threads (tile at commit f635668, top at
 528d46a; ``make tile-1p``, ``make top-1p``), judged by the whole ``signoff``
 in both modes, the tile first, and checked by the project's own scripts at
 one position. Both levels are SIGNOFF PASS. A clean clone of commit 4923c67
-in CI's environment (``.ci/run``) laid both levels out again and gave routed
-DEFs with the same SHA-256 as the layouts judged here:
+in CI's environment (``.ci/run``, which now runs the derivative's steps beside
+the two-position block's) passed in 70.7 minutes, beside the top's sign-off
+and other runs, and laid both derivative levels out again to routed DEFs with
+the same SHA-256 as the layouts judged here:
 
 .. code-block:: text
 
