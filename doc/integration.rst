@@ -545,8 +545,9 @@ most 10 ``cfg_clk`` cycles once the core is ready.
    * - 3
      - Read ``ID`` (0x00).
      - The core serves no access until ``READY_DELAY`` = 64 ``clk`` cycles
-       after its reset ends. A request raised earlier is held and served
-       then. ``ID`` reads 0x44425021.
+       after the last ``clk`` edge in reset, the fourth after ``rst_n``
+       rises. A request raised earlier is held and served then. ``ID`` reads
+       0x44425022 (0x44425012 at one position per tile).
    * - 4
      - Write the profile to ``PROFILE_DATA0`` to ``PROFILE_DATA2`` (0x10 to
        0x18), then its index to ``PROFILE_WRITE`` (0x1C).
@@ -563,7 +564,8 @@ most 10 ``cfg_clk`` cycles once the core is ready.
        leave only when later vectors, such as zero vectors, follow them.
 
 A core reset alone clears the active profile, and the host selects a profile
-again. The interface specification's Resets section gives the register
+again. A scan shift can change every register and the profile store, so the
+start-up sequence, with every profile written again, follows it. The interface specification's Resets section gives the register
 contents after each reset and the outcome of an access in flight across one.
 
 A four-state simulation of the routed netlists, started with every register

@@ -149,13 +149,15 @@ vector for each, and ``out_valid`` is high for exactly one cycle for each.
 ``out_data`` changes only in a cycle in which ``out_valid`` is high and holds
 its last value otherwise. Both reset to 0.
 
-A result leaves a fixed number of enabled cycles after its vector is read from
-the buffer, at most 24. The port-to-port latency, from the edge that accepts a
-vector to the edge that raises ``out_valid`` for its result, is at most 26
-edges when vectors arrive back to back into an empty buffer. Every cycle in
-which ``en_q`` is low (the buffer empty, or ``CONTROL.hold`` set) adds a cycle.
-Because the result of a vector needs the next vector's samples, the last
-results stay inside the block until more vectors arrive. A sender that wants
+A result enters the tile result registers a fixed number of enabled cycles
+after its vector is read from the buffer (20, or 22 at one position per tile),
+and leaves at the next edge whether ``en_q`` is high or not. The port-to-port
+latency, from the edge that accepts a vector to the edge that raises
+``out_valid`` for its result, is at most 26 edges when vectors arrive back to
+back into an empty buffer. Every cycle in which ``en_q`` is low (the buffer
+empty, or ``CONTROL.hold`` set) adds a cycle. Because the result of a vector
+needs the next vector's samples, the last results stay inside the block until
+more vectors arrive. A sender that wants
 every result out follows its last vector with more vectors, such as zero
 vectors.
 
@@ -164,7 +166,8 @@ holds 128, counted before that cycle's read, is dropped, and
 ``STATUS.overflow`` is set. The stream then continues without the dropped
 vector, so the results of its neighbours change as if it had never been sent.
 While ``CONTROL.hold`` is set the feeder reads nothing, vectors accumulate in
-the buffer, and no result leaves.
+the buffer, and no result leaves after the one that the last enabled edge put
+into the tile result registers.
 
 As of release 1.3, ``STATUS.level_high`` is set at every rising ``clk`` edge at
 which the buffer level, as ``STATUS[15:8]`` reports it, is 96 or more (three
@@ -225,8 +228,10 @@ The block serves one access at a time. A request that rises while the
 previous access is still completing inside the block is held and served
 after it, provided ``cfg_req`` stays high. With the core ready, an access
 takes at most 10 ``cfg_clk`` cycles from the edge that first samples
-``cfg_req`` high to the edge that raises ``cfg_ack``. The inputs are sampled
-with 5 ns of input delay and the outputs are valid 5 ns after the edge.
+``cfg_req`` high to the edge that raises ``cfg_ack``. An access that waits
+for the core completes within 10 ``cfg_clk`` cycles of the first ``cfg_clk``
+edge after ``READY_DELAY`` ends. The inputs are sampled with 5 ns of input
+delay and the outputs are valid 5 ns after the edge.
 
 All addressable registers are in the core domain. Every address not in the
 table reads 0, ignores writes and is acknowledged. Fields not listed read 0
@@ -385,14 +390,16 @@ vectors after the reset, with zero history. Until the host selects a profile,
 all taps are zero and every result is zero. When the host selects a profile
 before it sends the first vector, the zero history before that vector is
 under the same profile, which is what the case files assume. The core serves no register
-access until ``READY_DELAY`` = 64 ``clk`` cycles after its reset ends, and the
-flush is over before then.
+access until ``READY_DELAY`` = 64 ``clk`` cycles after the last ``clk`` edge
+in reset, the fourth after ``rst_n`` rises, and the flush is over before
+then.
 
 A configuration reset alone changes no core register and leaves the core
 running on its active profile. ``cfg_ack`` falls, and ``cfg_req`` is ignored
 at the first four rising ``cfg_clk`` edges after ``cfg_rst_n`` rises. It is
 accepted at the fifth edge or later, and only once the core has dropped its
-acknowledge of any access that the reset cut.
+acknowledge of any access that the reset cut, which it has done by the third
+edge after the first edge in reset.
 
 .. list-table:: Register contents after a reset
    :header-rows: 1
@@ -434,6 +441,9 @@ acknowledge of any access that the reset cut.
      - unchanged until an access completes
      - 0
 
+A scan shift can change every register and the profile store, so the start-up
+sequence, with every profile written again, follows it.
+
 An access in flight when a reset starts ends as follows.
 
 .. list-table::
@@ -469,8 +479,9 @@ An access in flight when a reset starts ends as follows.
      - No ``cfg_ack``. The access may or may not have been carried out, and
        the host repeats it.
    * - both resets
-     - No ``cfg_ack``. A store write may or may not have been made, and every
-       other register is cleared. The host repeats the access once the core is
+     - No ``cfg_ack``. A store write may or may not have been made. The
+       staging registers and the store keep their contents, and every other
+       register is cleared. The host repeats the access once the core is
        ready.
 
 An access whose ``cfg_req`` rises in the first ``cfg_clk`` cycle after a core
@@ -494,7 +505,8 @@ Where requests meet
    * - buffer empty
      - ``en_q`` is low in the next cycle. The feeder register, every tile
        datapath register, the valid pipeline and the load of ``profile_q``
-       hold, no result leaves, and no result changes.
+       hold, no result leaves after the one that the last enabled edge put
+       into the tile result registers, and no result changes.
    * - vector arriving in the cycle the buffer empties
      - Written and read in a later cycle. No vector is lost or repeated.
    * - buffer read and write of one entry in one cycle
@@ -541,8 +553,8 @@ Where requests meet
        most one per cycle, so a read that returns 97 or more returns
        level_high set.
    * - ``CONTROL.hold`` written while vectors arrive
-     - Writes to the buffer go on. Reads stop or resume a few cycles after
-       the write is served, and the exact cycle is free.
+     - Writes to the buffer go on. Reads stop or resume at the edge after
+       the core serves the write, before ``cfg_ack`` rises.
    * - register access during the flush
      - Cannot happen, because the core serves no access before
        ``READY_DELAY`` ends, after the flush.

@@ -393,7 +393,8 @@ most 21), and the top's valid pipeline follows it.
      - phase, rotation products, sum, requantization into the tile result
        register
    * - 23
-     - output register at the east edge
+     - output register at the east edge, loaded at the edge after a valid
+       result enters the tile result registers, whatever ``en_q`` is
 
 The first count uses 21 of the 24 cycles. At one position per tile the longer
 lags add one sample delay and one power delay, 23 of 24 cycles.
@@ -431,8 +432,9 @@ until the host selects a profile again. ``STATUS.profile_valid`` is cleared,
 and the profile store keeps its contents. ``in_valid`` is ignored at the first
 four rising ``clk`` edges after ``rst_n`` rises, and the fifth edge is the
 first that accepts a vector. The core flag ``core_ready`` stays low for
-``READY_DELAY`` = 64 ``clk`` cycles after the core reset ends, which is more
-than four ``cfg_clk`` periods. Meanwhile the core serves no register access
+``READY_DELAY`` = 64 ``clk`` cycles after the last ``clk`` edge in reset, the
+fourth after ``rst_n`` rises, which is more than four ``cfg_clk`` periods.
+Meanwhile the core serves no register access
 and raises no acknowledge. The core's read-data register has no reset, so an
 acknowledge still inside the synchronizer returns the data read before the
 reset. The staging registers have no reset either, so a profile write
