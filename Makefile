@@ -343,9 +343,11 @@ signoff:
 
 .PHONY: signoff-steps signoff-levels
 signoff-steps: signoff-levels $(SIGNOFF_CHECKS)
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
 signoff-levels:
-	cd $(ROOT) && { signoff run signoff/dbp_tile.toml -j 6; tile=$$?; \
-	    signoff run signoff/dbp_top_1_3.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
+	cd $(ROOT) && { signoff run signoff/dbp_tile.toml -j 6 $(SIGNOFF_FLAGS); tile=$$?; \
+	    signoff run signoff/dbp_top_1_3.toml -j 6 $(SIGNOFF_FLAGS); top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
 
 # pictures for the README and the run records, from the placed and the routed top
 .PHONY: pictures
@@ -380,7 +382,8 @@ flush-test:
 # flat timing and skew across the hierarchy
 # Each corner and mode is timed in a session of its own, on the routed netlists and parasitics of both levels. The
 # memories have typical views only, which serve both corners. Limits are the specification's, and a miss fails the
-# target unless signoff/pending lists it as flat_timing or flat_skew. The functional sessions also list every
+# target unless signoff/pending lists it as flat_timing or flat_skew. The shift sessions time scan_en to every scan
+# flop and clock gate that it reaches, in the top and in each tile. The functional sessions also list every
 # endpoint of the enable and the broadcast, and the slack at every tile pin for handoff-check. The two lists are
 # merged into FLAT_DIR/hard_paths.txt, which fails where an endpoint is missing at a corner or a path is not an
 # ordinary single-cycle one.

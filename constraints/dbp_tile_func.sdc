@@ -12,8 +12,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable
-# Case analysis: scan_en is held at 0 by the top in functional mode. The layout flow exports SCAN_EN_FREE to leave it
-# open, so that the chains' hold and the scan_en tree are repaired together with the functional paths.
+# Case analysis: scan_en is held at 0 by the top in functional mode, and the shift mode times its paths at the shift
+# period. The layout flow exports SCAN_EN_FREE to leave it open, so that the chains' hold and the scan_en tree are
+# repaired together with the functional paths.
 if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }

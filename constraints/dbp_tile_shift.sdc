@@ -11,10 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable
-# Case analysis: the top holds scan_en at 1 for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [get_ports {results_out[*] west_sample_out[*] east_sample_out[*] west_power_out[*] east_power_out[*]}]

@@ -71,8 +71,8 @@ set_input_delay {*}$core_clock -max [expr {0.30 * $period}] [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 if {![info exists ::env(SCAN_EN_FREE)]} {
-    # Case analysis: scan_en is held at 0 in functional mode. It changes only during shift, which the shift mode
-    # times at its own period.
+    # Case analysis: scan_en is held at 0 in functional mode. It switches only around a shift, and the shift mode,
+    # which leaves it free, times its paths to every scan flop and clock gate at the shift period.
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # The layout flow exports SCAN_EN_FREE to leave scan_en open, so that the chains and the scan_en tree get their

@@ -22,10 +22,6 @@ set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# scan enable
-# Case analysis: the tester holds scan_en at 1 for the whole of shift mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports {in_valid in_data[*] out_valid out_data[*]}]
@@ -68,7 +64,9 @@ set_input_delay {*}$cfg_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$cfg_clock -max $share [get_ports {scan_out[16]}]
 set_output_delay {*}$cfg_clock -min 0 [get_ports {scan_out[16]}]
 
-# scan enable, held by the case analysis above
+# scan enable
+# scan_en is left free in this mode, so that its tree to every scan flop and clock gate is timed at the shift period.
+# The cfg_clk registers take it at the edges of their own clock, which runs at the same period.
 set_input_delay {*}$core_clock -max $share [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 

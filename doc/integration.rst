@@ -134,12 +134,11 @@ levels, in both modes and at both corners (`Release 1.2
 <../runs/17-release-1-2.rst>`__). The method is that of `Resolved constraints
 for hand-off <../runs/10-handoff-sdc.rst>`__.
 
-In ``shift`` mode ``scan_en`` is held at 1, and OpenSTA then passes no rising
-clock edge through the kit's clock gates. A timer of that family sees no
-timed path in the tile's shift mode and leaves the top's registers behind
-clock gates untimed there. Sign-off times them. An integrator who times shift
-mode in such a timer must leave the case analysis out, which times the
-functional paths at the shift period as well.
+The ``shift`` mode leaves ``scan_en`` free, so it times the paths from
+``scan_en`` to every scan flop and clock gate at the shift period, together
+with the functional paths. With ``scan_en`` held at 1 instead, OpenSTA passes
+no rising clock edge through the kit's clock gates and leaves the registers
+behind them untimed.
 
 Building the views
 ------------------

@@ -558,9 +558,11 @@ Clocking
      - 10 ns
      - 10 ps, 300 ps
 
-``clk`` and ``cfg_clk`` are asynchronous to each other. In ``shift``,
-``scan_en`` is 1 and both clocks run at 100 MHz. Setup is met at SS, and hold
-at SS and FF.
+``clk`` and ``cfg_clk`` are asynchronous to each other. In ``shift``, both
+clocks run at 100 MHz and ``scan_en`` is left free, so that its paths to the
+scan enable of every scan flop and the test enable of every clock gate are
+timed at the shift period with the rest. ``func`` holds ``scan_en`` at 0.
+Setup is met at SS, and hold at SS and FF, in both modes.
 
 The core tree is rooted at the spine center and balanced as one tree across
 the hierarchy. Each tile's clock pin is a sink whose insertion delay is the

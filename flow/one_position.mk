@@ -102,8 +102,8 @@ signoff-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 signoff-steps-1p: signoff-levels-1p checks-1p scan-shift-1p four-state-1p flush-test-1p
 
 signoff-levels-1p:
-	cd $(ROOT) && { signoff run signoff/dbp_tile_1p.toml -j 6; tile=$$?; \
-	    signoff run signoff/dbp_top_1p.toml -j 6; top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
+	cd $(ROOT) && { signoff run signoff/dbp_tile_1p.toml -j 6 $(SIGNOFF_FLAGS); tile=$$?; \
+	    signoff run signoff/dbp_top_1p.toml -j 6 $(SIGNOFF_FLAGS); top=$$?; test $$tile -eq 0 && test $$top -eq 0; }
 
 checks-1p:
 	$(ONE_MAKE) -k HANDOFF_LINK_PINS=1 check-floorplan check-floorplan-top check-cells check-spares flat-timing \

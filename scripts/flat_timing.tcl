@@ -409,6 +409,43 @@ foreach tile $tiles {
 }
 slack_row results "all tiles" [slacks -through $result_pins -to $outputs]
 
+# scan enable
+# In shift, scan_en to the scan enable of every scan flop and the test enable of every clock gate that it reaches,
+# in the top and in each tile, every one of them timed. The forward walk from the port ends at the tile pins, so
+# each tile's loads are found from its own scan_en pin.
+if {$::env(FLAT_MODE) eq "shift"} {
+    set scan_enable_loads {}
+    foreach load [get_fanout -from [get_ports scan_en] -endpoints_only] {
+        if {[tile_of [get_full_name $load]] eq ""} {
+            dict lappend scan_enable_loads top $load
+        }
+    }
+    foreach tile $tiles {
+        foreach load [get_fanout -from [get_pins $tile/scan_en] -endpoints_only] {
+            dict lappend scan_enable_loads "tile [label $tile]" $load
+        }
+    }
+    set every_load {}
+    foreach item [concat top [lmap tile $tiles { list tile [label $tile] }]] {
+        if {![dict exists $scan_enable_loads $item]} {
+            fail_row scan_en $item "no scan enable reached"
+            continue
+        }
+        set loads [dict get $scan_enable_loads $item]
+        set figures [slacks -from [get_ports scan_en] -to $loads]
+        if {[lindex $figures 2] != [llength $loads]} {
+            fail_row scan_en $item "[lindex $figures 2] of [llength $loads] scan enables timed"
+        } else {
+            slack_row scan_en $item $figures
+        }
+        lappend every_load {*}$loads
+    }
+    if {[llength $every_load]} {
+        slack_row scan_en "all" [slacks -from [get_ports scan_en] -to $every_load]
+    }
+    lappend counts "scan enables [llength $every_load]"
+}
+
 # clock arrival
 # Arrival of clk at the clock pin of every register of the block, in the tiles and the top, through the propagated
 # tree with the parasitics of both levels. It is taken midway between early and late, so that the derates for
