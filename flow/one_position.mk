@@ -33,7 +33,7 @@ $(ONE_SOURCE)/designs/dbp_top_1p.json: $(ONE_BUILD)/stamps/source.sha
 function-1p: $(ONE_SOURCE)/designs/dbp_top_1p.json
 	cd $(ROOT) && signoff run signoff/dbp_top_1p.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/function_top_1p
-	cd $(ROOT) && signoff run signoff/dbp_tile_1p.toml --only lock,design,bench -j $(NUM_THREADS) \
+	cd $(ROOT) && signoff run signoff/dbp_tile_1p.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) \
 	    --out $(BUILD)/signoff/function_tile_1p
 
 # layouts
