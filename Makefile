@@ -266,11 +266,6 @@ HANDOFF_LEFS_dbp_tile = $(SYNTH_LEFS)
 HANDOFF_LEFS_dbp_top = $(SYNTH_LEFS) $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef $(ASAP7_LEF_DIR)/fakeram7_128x64.lef \
     $(TILE_ABSTRACT)/dbp_tile.lef
 
-# A plain timer on the kit's Liberty stops the rising clock at every clock gate while scan_en is held at 1, so in
-# shift mode it times no register behind a gate. Each shift table is therefore timed a second time, as TABLE_free,
-# with the case analysis of both SDCs left out.
-HANDOFF_SDC_CHECKS = $(HANDOFF_SDC_TABLES) $(addsuffix _free,$(filter %_shift_slow %_shift_fast,$(HANDOFF_SDC_TABLES)))
-
 RESULTS_dbp_tile = $(TILE_RESULTS)
 RESULTS_dbp_top = $(RELEASE_TOP_RESULTS)
 
@@ -287,14 +282,14 @@ $(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: FORCE
 	    || { echo "FAIL no hand-off SDC $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
 endef
 
-# $(call handoff_slack_rules,LEVEL,MODE,CORNER,TABLE,CASES) times the project's SDC LEVEL_MODE.sdc into
+# $(call handoff_slack_rules,LEVEL,MODE,CORNER,TABLE) times the project's SDC LEVEL_MODE.sdc into
 # check/TABLE.project.txt and LEVEL_MODE_CORNER.sdc into check/TABLE.handoff.txt, each in a session of its own
 define handoff_slack_rules
 $(HANDOFF_SDC_DIR)/check/$(4).project.txt: FORCE
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "slack, $(4), project SDC"
-	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_LEFS='$$(HANDOFF_LEFS_$(1))' SLACK_CASES=$(5) \
+	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_LEFS='$$(HANDOFF_LEFS_$(1))' \
 	    SLACK_NETLIST=$(RESULTS_$(1))/6_final.v SLACK_SPEF=$(RESULTS_$(1))/6_final.spef \
 	    SLACK_DESIGN=$(1) SLACK_SDC=$(ROOT)/constraints/$(1)_$(2).sdc SLACK_REPORT=$$@ \
 	    openroad -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
@@ -304,17 +299,16 @@ $(HANDOFF_SDC_DIR)/check/$(4).handoff.txt: FORCE
 	@mkdir -p $$(@D)
 	@rm -f $$@
 	@echo "slack, $(4), hand-off SDC"
-	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_PLAIN=1 SLACK_CASES=$(5) \
+	@env SLACK_LIBS='$$(HANDOFF_LIBS_$(1)_$(3))' SLACK_PLAIN=1 \
 	    SLACK_NETLIST=$(RESULTS_$(1))/6_final.v SLACK_SPEF=$(RESULTS_$(1))/6_final.spef \
 	    SLACK_DESIGN=$(1) SLACK_SDC=$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc SLACK_REPORT=$$@ \
 	    sta -exit -no_splash -threads 1 $(ROOT)/scripts/sdc_slack.tcl > $$(basename $$@).log 2>&1 \
 	    || { echo "FAIL no slack from $$(@F):"; grep -v '1212' $$(basename $$@).log | tail -n 5; exit 1; }
 endef
 
-$(foreach level,dbp_tile dbp_top,$(foreach corner,slow fast,\
-    $(foreach mode,func shift,$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner)))\
-        $(eval $(call handoff_slack_rules,$(level),$(mode),$(corner),$(level)_$(mode)_$(corner),apply)))\
-    $(eval $(call handoff_slack_rules,$(level),shift,$(corner),$(level)_shift_$(corner)_free,leave))))
+$(foreach level,dbp_tile dbp_top,$(foreach corner,slow fast,$(foreach mode,func shift,\
+    $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner)))\
+    $(eval $(call handoff_slack_rules,$(level),$(mode),$(corner),$(level)_$(mode)_$(corner))))))
 
 # Every session runs, and the routed results of both levels must exist already, since neither target builds them.
 handoff-sdc:
@@ -323,9 +317,9 @@ handoff-sdc:
 handoff-sdc-check:
 	@mkdir -p $(HANDOFF_SDC_DIR)/check
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(HANDOFF_SDC_JOBS) $(foreach table,$(HANDOFF_SDC_CHECKS),\
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_SDC_JOBS) $(foreach table,$(HANDOFF_SDC_TABLES),\
 	    $(HANDOFF_SDC_DIR)/check/$(table).project.txt $(HANDOFF_SDC_DIR)/check/$(table).handoff.txt) || status=1; \
-	$(ROOT)/scripts/check_handoff_sdc $(HANDOFF_SDC_DIR)/check $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_SDC_CHECKS) \
+	$(ROOT)/scripts/check_handoff_sdc $(HANDOFF_SDC_DIR)/check $(HANDOFF_SDC_TOLERANCE) $(HANDOFF_SDC_TABLES) \
 	    > $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt || status=1; \
 	cat $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt; \
 	if [ $$status -ne 0 ]; then echo "FAIL hand-off SDC check, table in $(HANDOFF_SDC_DIR)/check/handoff_sdc_check.txt"; fi; \

@@ -1,9 +1,8 @@
 # case analysis held back while an SDC is read
 # OpenSTA drops the rising arc of the kit's clock gates while their test pin is held at 1: that arc has no condition,
-# and a conditional falling arc of the same pins then evaluates true. In shift mode at_mean_arrival would then find
-# no register behind a gate, so the mode's case analysis is held back while the SDC is read, at_mean_arrival measures
-# the tree with both edges through the gates, and apply_held_cases sets it afterwards. No case analysis of these modes
-# acts on the clock tree otherwise.
+# and a conditional falling arc of the same pins then evaluates true, so that at_mean_arrival would find no register
+# behind a gate. A mode's case analysis is therefore held back while the SDC is read, at_mean_arrival measures the
+# tree with both edges through the gates whatever the mode holds, and apply_held_cases sets it afterwards.
 proc read_sdc_holding_cases {path} {
     set ::held_cases {}
     rename ::set_case_analysis ::held_set_case_analysis

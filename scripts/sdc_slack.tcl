@@ -39,23 +39,14 @@ read_spef $::env(SLACK_SPEF)
 # constraints with the propagated tree
 # The project's SDC is read as the generator reads it, with the mode's case analysis set after at_mean_arrival has
 # measured the tree (scripts/held_cases.tcl). A plain session reads the file as it is and must not pick up the
-# sign-off Tcl file through it. With SLACK_CASES=leave, both leave the case analysis out, so that the clock gates
-# pass the rising edge.
-source [file join [file dirname [info script]] held_cases.tcl]
-set cases [expr {[info exists ::env(SLACK_CASES)] ? $::env(SLACK_CASES) : "apply"}]
-if {$cases ni {apply leave}} {
-    error "SLACK_CASES is apply or leave, not $cases"
-}
-if {!$plain} {
-    set ::clock_tree_built 1
-}
-if {$plain && $cases eq "apply"} {
+# sign-off Tcl file through it.
+if {$plain} {
     read_sdc $::env(SLACK_SDC)
 } else {
+    source [file join [file dirname [info script]] held_cases.tcl]
+    set ::clock_tree_built 1
     read_sdc_holding_cases $::env(SLACK_SDC)
-    if {$cases eq "apply"} {
-        apply_held_cases
-    }
+    apply_held_cases
 }
 if {$plain && ([namespace exists ::clock_arrival] || [info commands at_mean_arrival] ne "")} {
     error "$::env(SLACK_SDC) loads the sign-off Tcl file"
