@@ -183,7 +183,10 @@ and 92 of the west sample buses in both directions:
    setup   4160 pins, 8 outside the tolerance
    FAIL slow: setup at link pin g_tile[0].u_tile/west_sample_in[85] is +367.5 flat and +377.1 in Liberty, +9.6 against 5.0
 
-Every group agrees within 5 ps. Release 1.4's views, compared the same way,
+Every group agrees within 5 ps but one, which this record first left out:
+at FF the worst setup of the tiles-to-top pins is 9.5 ps lower on the view
+than flat (`scan enable timing <26-scan-enable-timing.rst>`__). Release 1.4's
+views, compared the same way,
 had 64 link pins outside 5 ps, 52 of them on the seam link and up to 6.9 ps
 optimistic. The four bits here keep over 360 ps of setup. Why they differ is
 not traced, and the item stands in signoff/pending.

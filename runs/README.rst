@@ -498,3 +498,12 @@ and on the SRAMs' typical-only models, so the SRAM paths are estimates.
      - 0
      - 0
      - DEFs as runs/base.sha256, GDS XOR no difference
+   * - `Scan enable timing <26-scan-enable-timing.rst>`__, shift mode with ``scan_en`` free, whole sign-off of both blocks
+     - edfcbc7
+     - sign-off, all four levels, own checks; layouts rebuilt unchanged
+     - tile +5.1, top +30.9; one-position tile +9.9, top +89.1 (sign-off); scan_en paths +5,096.4 flat
+     - 0
+     - tile +2.5, top +14.6; one-position tile +3.1, top +8.1 (sign-off); scan_en paths +73.2 flat
+     - 0
+     - 0 (sign-off's routing check)
+     - SIGNOFF PASS at every level; DEFs as runs/base.sha256 and the derivative's first pass
