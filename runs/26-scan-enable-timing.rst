@@ -167,7 +167,9 @@ mutants were replaced as proved equivalent. The main bench alone catches 29
 of 30: the east edge's second power slot stuck at 0 is caught by the mirror bench
 (tests/dbp_tile_mirror_tb.sv), which counts for mutants and coverage but not
 at a release. The clone's layouts matched runs/base.sha256 and the
-derivative's digests.
+derivative's digests. A clean clone of commit 139744f, which adds the hand-off
+SDC change, this record and the documents, passed the same way in 56.1
+minutes.
 
 Not run
 =======
